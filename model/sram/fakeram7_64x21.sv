@@ -1,0 +1,24 @@
+// Behavioural model of fakeram7_64x21: a write replaces the row, and a read returns the row before the write.
+module fakeram7_64x21 (
+  output logic [20:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [20:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [20:0] mem [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
