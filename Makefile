@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+NUM_CORES ?= 8
+SIGNOFF ?= signoff
+
+export TMPDIR ?= /tmp
+
+-include flow/flow.mk
+
+.PHONY: help lint model bench mutants early early-slice early-top test ci signoff clean
+
+help:
+	@echo "make test        CI set: bench, slice placement, early sign-off of both levels, floorplan check"
+	@echo "make lint        Verilator lint of the whole RTL"
+	@echo "make model       Murphi model check of the protocol and the slice pipeline (outside CI)"
+	@echo "make bench       sign-off's lock, design and bench checks on the top"
+	@echo "make slice-place top-place   flow through placement"
+
+# LINT
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/phc_top.json"))["files"]))')
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module phc_top $(RTL_FILES) model/sram/*.sv
+
+# MODEL CHECK
+model:
+	bash model/run_models.sh
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
+
+mutants:
+	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants_top
+
+# EARLY SIGN-OFF
+early-slice: slice-place
+	$(SIGNOFF) run signoff/phc_slice.toml --early $(SLICE_PLACED_ODB) -j $(NUM_CORES) --out $(BUILD)/signoff/early_slice
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/phc_top.toml --early $(TOP_SYNTH_NETLIST) -j $(NUM_CORES) --out $(BUILD)/signoff/early_top
+
+early: early-slice early-top
+
+# CI SET
+test:
+	bash tests/run_ci_checks.sh
+
+ci: test
+
+clean:
+	rm -rf $(BUILD)/*

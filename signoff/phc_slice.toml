@@ -1,0 +1,33 @@
+include = "signoff/phc_slice.limits.toml"
+design = "designs/phc_slice.json"
+patience = 2
+
+[files]
+synth = "build/phc_slice/results/asap7/phc_slice/base/1_synth.v"
+odb = "build/phc_slice/results/asap7/phc_slice/base/6_final.odb"
+gds = "build/phc_slice/results/asap7/phc_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["model/sram/fakeram7_64x21.sv"]
+
+# SLICE PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["capture", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,26 @@
+include = "signoff/phc_top.limits.toml"
+design = "designs/phc_top.json"
+patience = 4
+
+[files]
+synth = "build/phc_top/results/asap7/phc_top/base/1_synth.v"
+odb = "build/phc_top/results/asap7/phc_top/base/6_final.odb"
+gds = "build/phc_top/results/asap7/phc_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["model/sram/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "phc_slice"
+lef = "build/phc_slice/views/phc_slice.lef"
+gds = "build/phc_slice/results/asap7/phc_slice/base/6_final.gds"
+lib = { slow = "build/phc_slice/views/phc_slice_slow.lib", typical = "build/phc_slice/views/phc_slice_typical.lib", fast = "build/phc_slice/views/phc_slice_fast.lib" }
