@@ -4,10 +4,14 @@
     "rtl/phc_pkg.sv",
     "rtl/phc_sram_256x128.sv",
     "rtl/phc_sram_64x21.sv",
-    "rtl/phc_sram_64x256.sv",
     "rtl/phc_clock_gate.sv",
-    "rtl/phc_sync.sv",
-    "rtl/phc_reset_sync.sv",
+    "rtl/phc_slice_banks.sv",
+    "rtl/phc_slice_fill_buffer.sv",
+    "rtl/phc_slice_line_state.sv",
+    "rtl/phc_slice_mshr.sv",
+    "rtl/phc_slice_store_buffer.sv",
+    "rtl/phc_slice_tags.sv",
+    "rtl/phc_slice_victim_buffer.sv",
     "rtl/phc_slice.sv"
   ],
   "inc": [],
@@ -26,17 +30,15 @@
   "bench": {
     "top": "phc_tb",
     "files": [
-      "rtl/phc_pkg.sv",
-      "rtl/phc_sram_256x128.sv",
-      "rtl/phc_sram_64x21.sv",
       "rtl/phc_sram_64x256.sv",
-      "rtl/phc_clock_gate.sv",
       "rtl/phc_sync.sv",
       "rtl/phc_reset_sync.sv",
       "rtl/phc_engine_port.sv",
       "rtl/phc_req_xbar.sv",
       "rtl/phc_rsp_xbar.sv",
       "rtl/phc_prefetch.sv",
+      "rtl/phc_pb_if_read.sv",
+      "rtl/phc_pb_if_write.sv",
       "rtl/phc_pb_if.sv",
       "rtl/phc_reg_port.sv",
       "rtl/phc_regs.sv",
@@ -44,13 +46,27 @@
       "model/phc_ref.sv",
       "tb/phc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=store_burst",
+      "+test=store_release",
+      "+test=evict_reload",
+      "+test=release_dirty",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reg_core_reset",
+      "+test=regs",
+      "+test=release_race"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/phc_ref.sv",

@@ -8,11 +8,20 @@
     "rtl/phc_clock_gate.sv",
     "rtl/phc_sync.sv",
     "rtl/phc_reset_sync.sv",
+    "rtl/phc_slice_banks.sv",
+    "rtl/phc_slice_fill_buffer.sv",
+    "rtl/phc_slice_line_state.sv",
+    "rtl/phc_slice_mshr.sv",
+    "rtl/phc_slice_store_buffer.sv",
+    "rtl/phc_slice_tags.sv",
+    "rtl/phc_slice_victim_buffer.sv",
     "rtl/phc_slice.sv",
     "rtl/phc_engine_port.sv",
     "rtl/phc_req_xbar.sv",
     "rtl/phc_rsp_xbar.sv",
     "rtl/phc_prefetch.sv",
+    "rtl/phc_pb_if_read.sv",
+    "rtl/phc_pb_if_write.sv",
     "rtl/phc_pb_if.sv",
     "rtl/phc_reg_port.sv",
     "rtl/phc_regs.sv",
@@ -49,7 +58,9 @@
       "model/phc_ref.sv",
       "tb/phc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -63,8 +74,10 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reg_core_reset",
-      "+test=regs"
-    ]
+      "+test=regs",
+      "+test=release_race"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/phc_ref.sv",

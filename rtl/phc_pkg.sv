@@ -14,7 +14,6 @@ package phc_pkg;
   localparam int ENGINE_W = 3;
 
   // MISS-STATUS ENTRIES
-  localparam int MSHR_MAX = 24;
   localparam int MSHR_ID_W = 5;
 
   // ENGINE REQUEST AND RESPONSE
@@ -30,8 +29,6 @@ package phc_pkg;
   localparam int SLICE_CHAINS = 4;
 
   // request operations on the engine ports
-  localparam logic [1:0] OP_LOAD = 2'd0;
-  localparam logic [1:0] OP_STORE = 2'd1;
   localparam logic [1:0] OP_RELEASE = 2'd2;
   localparam logic [1:0] OP_RESERVED = 2'd3;
 

@@ -1,0 +1,149 @@
+PHC_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 8
+OPENROAD ?= $(shell command -v openroad)
+YOSYS ?= $(shell command -v yosys)
+
+FLOW_SCRIPTS = $(PHC_ROOT)/flow/scripts
+
+# The platform's list plus DFFHQx4, which has no scan twin, and the negative-edge scan flops.
+# It must be given on make's command line because the platform's config.mk overwrites it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_*
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+SLICE_VERILOG_FILES ?= $(call design_files,phc_slice)
+TOP_VERILOG_FILES ?= $(call design_files,phc_top)
+
+SLICE_WORK = $(abspath $(BUILD)/phc_slice)
+TOP_WORK = $(abspath $(BUILD)/phc_top)
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/phc_slice/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/phc_top/base
+SLICE_VIEWS = $(SLICE_WORK)/views
+
+SLICE_SYNTH_NETLIST = $(SLICE_RESULTS)/1_synth.v
+SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_synth.v
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+
+# ORFS INVOCATION
+# $(1) level, $(2) work folder, $(3) Verilog files
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(PHC_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(2) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
+  PHC_ROOT=$(PHC_ROOT) PHC_VERILOG_FILES="$(addprefix $(PHC_ROOT)/,$(3))" \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+ORFS_SLICE = $(call orfs,phc_slice,$(SLICE_WORK),$(SLICE_VERILOG_FILES))
+ORFS_TOP = $(call orfs,phc_top,$(TOP_WORK),$(TOP_VERILOG_FILES))
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date alone.
+# $(1) stamp, $(2) input files, $(3) settings text
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's|$(PHC_ROOT)/||'; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+TOP_STAMPS = $(TOP_WORK)/stamps
+SETTINGS = $(DONT_USE) $(FLOW_HOME)
+
+SYNTH_INPUTS = $(FLOW_SCRIPTS)/synth.tcl
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_replace.tcl tapcell.tcl pins.tcl macros.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl after_global_place.tcl)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place
+.PHONY: floorplan-check slice-report top-report flow-clean
+
+# SLICE
+slice-synth: $(SLICE_SYNTH_NETLIST)
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_PLACED_ODB)
+slice-views: $(SLICE_VIEWS)/phc_slice.lef
+
+$(SLICE_STAMPS)/synth: FORCE
+	$(call write_stamp,$@,$(SLICE_VERILOG_FILES) flow/phc_slice/config.mk flow/phc_slice/phc_slice.sdc $(SYNTH_INPUTS),$(SETTINGS))
+
+$(SLICE_SYNTH_NETLIST): $(SLICE_STAMPS)/synth
+	rm -f $(SLICE_RESULTS)/1_*
+	$(ORFS_SLICE) do-yosys
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@
+
+$(SLICE_STAMPS)/floorplan: $(SLICE_SYNTH_NETLIST) FORCE
+	$(call write_stamp,$@,$(SLICE_SYNTH_NETLIST) flow/phc_slice/config.mk flow/phc_slice/phc_slice.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/slice_pins.tcl $(FLOW_SCRIPTS)/slice_macros.tcl $(FLOW_SCRIPTS)/slice_pdn.tcl,$(SETTINGS))
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan
+	rm -f $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
+	$(ORFS_SLICE) do-1_synth do-floorplan
+
+$(SLICE_STAMPS)/place: $(SLICE_RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,$@,$(SLICE_RESULTS)/2_floorplan.odb flow/phc_slice/config.mk $(PLACE_INPUTS),$(SETTINGS))
+
+$(SLICE_PLACED_ODB): $(SLICE_STAMPS)/place
+	rm -f $(SLICE_RESULTS)/3_*
+	$(ORFS_SLICE) do-place
+
+$(SLICE_STAMPS)/views: $(SLICE_PLACED_ODB) FORCE
+	$(call write_stamp,$@,$(SLICE_PLACED_ODB) flow/phc_slice/config.mk flow/phc_slice/phc_slice.sdc $(FLOW_SCRIPTS)/write_views.tcl,$(SETTINGS))
+
+$(SLICE_VIEWS)/phc_slice.lef: $(SLICE_STAMPS)/views
+	rm -rf $(SLICE_VIEWS)
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(ORFS_SLICE) VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# TOP
+top-synth: $(TOP_SYNTH_NETLIST)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_PLACED_ODB)
+
+$(TOP_STAMPS)/synth: FORCE
+	$(call write_stamp,$@,$(TOP_VERILOG_FILES) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(SYNTH_INPUTS),$(SETTINGS))
+
+$(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
+	rm -f $(TOP_RESULTS)/1_*
+	$(ORFS_TOP) do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(SLICE_VIEWS)/phc_slice.lef FORCE
+	$(call write_stamp,$@,$(TOP_SYNTH_NETLIST) $(wildcard $(SLICE_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/top_outline.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl,$(SETTINGS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-1_synth do-floorplan
+
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/phc_top/config.mk $(PLACE_INPUTS),$(SETTINGS))
+
+$(TOP_PLACED_ODB): $(TOP_STAMPS)/place
+	rm -f $(TOP_RESULTS)/3_*
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-place
+
+# PLACED TIMING
+slice-report: $(SLICE_PLACED_ODB)
+	$(ORFS_SLICE) RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run
+
+top-report: $(TOP_PLACED_ODB)
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run
+
+# FLOORPLAN CHECK
+FLOORPLAN_CHECK_LEVELS ?= phc_slice
+
+floorplan-check: $(foreach level,$(FLOORPLAN_CHECK_LEVELS),$(abspath $(BUILD))/$(level)/results/asap7/$(level)/base/3_place.odb)
+	for level in $(FLOORPLAN_CHECK_LEVELS); do \
+	  $(call orfs,$$level,$(abspath $(BUILD))/$$level,) SLICE_VIEWS=$(SLICE_VIEWS) \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run || exit 1; \
+	done
+
+flow-clean:
+	rm -rf $(SLICE_WORK) $(TOP_WORK)

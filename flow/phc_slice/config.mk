@@ -1,0 +1,65 @@
+export DESIGN_NAME = phc_slice
+export DESIGN_NICKNAME = phc_slice
+export PLATFORM = asap7
+
+FLOW_DIR := $(PHC_ROOT)/flow
+PLATFORM_LIB = $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_LEF = $(PLATFORM_DIR)/lef
+
+# SYNTHESIS
+export VERILOG_FILES = $(PHC_VERILOG_FILES)
+export SDC_FILE = $(FLOW_DIR)/phc_slice/phc_slice.sdc
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_BLACKBOXES = fakeram_256x128 fakeram7_64x21
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_REGISTERS = 4
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram7_64x21.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeram7_64x21.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline holds cells and SRAMs at 54% at 0.6:1, which gives about 170 x 102 um.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# KEEP-OUTS
+# SRAM_HALO is kept free of cells on every side. SRAM_PIN_ROOM is the strip in front of each
+# pin edge held at SRAM_PIN_DENSITY, which leaves about five hold buffers an SRAM input.
+export SRAM_HALO = 1.0
+export SRAM_PIN_ROOM = 5.0
+export SRAM_PIN_DENSITY = 40
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAG_NORTH_GAP = 4.0
+export TAP_DISTANCE = 25
+
+# SCAN
+# One clk domain with four chains, stitched by location in bands of SCAN_BAND um.
+export SCAN_DOMAINS = clk 4
+export SCAN_FIRST_CHAIN = 0
+export SCAN_CHAIN_LIMIT = 1600
+export SCAN_BAND = 5
+export SCAN_SYNC_FIRST_STAGE = *.stage1*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

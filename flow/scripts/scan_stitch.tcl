@@ -1,0 +1,200 @@
+# Stitches the scan flops into chains by location once global placement has spread them.
+# SCAN_DOMAINS lists each clock port with its number of chains, in the order of the scan
+# ports from SCAN_FIRST_CHAIN on (for example "clk 19 reg_clk 1" from 0 gives scan_in[0..18]
+# to clk and scan_in[19] to reg_clk).
+# A chain never mixes clock domains and never ends on a synchronizer's first stage.
+
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu $::env(SCAN_BAND)]
+
+# CLOCK DOMAIN OF A FLOP
+# The clock net is followed back through clock gates, buffers and inverters to its port.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 930 "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Hands an output port over to a new driver and removes a tie cell that drove only that port.
+proc drive_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+      set tie [[lindex [$old getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
+
+# FLOPS BY DOMAIN
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_port [$inst findITerm CLK]]
+  if {$domain eq ""} {
+    utl::error FLW 931 "scan_stitch: no clock port found for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend flops $domain [list $row $key [$inst getName]]
+}
+
+# HARDENED BLOCKS ON A CHAIN
+# A scan input that the RTL wires to a hardened block's scan input carries that block's chain.
+# The top's flops of such a chain go between the port and the block, and the block's chain
+# counts SCAN_BLOCK_CHAIN flops, the longest chain of the block's own run.
+proc block_pin {chain} {
+  foreach iterm [[port_net "scan_in\[$chain\]"] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# CHAINS
+set chain $::env(SCAN_FIRST_CHAIN)
+set report {}
+foreach {domain count} $::env(SCAN_DOMAINS) {
+  if {![dict exists $flops $domain]} {
+    utl::error FLW 932 "scan_stitch: no scan flops on $domain"
+  }
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $domain]]] {lindex $entry 2}]
+
+  # Shares: every chain of the domain comes out near the same length, blocks included.
+  set blocks {}
+  set block_flops 0
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set pin [block_pin [expr {$chain + $piece}]]
+    lappend blocks $pin
+    if {$pin ne ""} {
+      incr block_flops $::env(SCAN_BLOCK_CHAIN)
+    }
+  }
+  set target [expr {int(ceil(double([llength $order] + $block_flops) / $count))}]
+  set shares {}
+  set left [llength $order]
+  set open 0
+  foreach pin $blocks {
+    if {$pin ne ""} {
+      set share [expr {min($left, max(0, $target - $::env(SCAN_BLOCK_CHAIN)))}]
+      lappend shares $share
+      incr left -$share
+    } else {
+      lappend shares ""
+      incr open
+    }
+  }
+  for {set piece 0} {$piece < $count} {incr piece} {
+    if {[lindex $shares $piece] eq ""} {
+      set share [expr {int(ceil(double($left) / $open))}]
+      lset shares $piece $share
+      incr left -$share
+      incr open -1
+    }
+  }
+
+  set first 0
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set share [lindex $shares $piece]
+    set pin [lindex $blocks $piece]
+    set members [lrange $order $first [expr {$first + $share - 1}]]
+    incr first $share
+    set length [expr {$share + ($pin eq "" ? 0 : $::env(SCAN_BLOCK_CHAIN))}]
+    if {$length > $::env(SCAN_CHAIN_LIMIT)} {
+      utl::error FLW 933 "scan_stitch: chain $chain needs $length flops, over $::env(SCAN_CHAIN_LIMIT)"
+    }
+
+    # A synchronizer's first stage is moved off the end of its piece.
+    set tail [lindex $members end]
+    if {$tail ne "" && [string match $::env(SCAN_SYNC_FIRST_STAGE) $tail]} {
+      set index [lsearch -not -glob $members $::env(SCAN_SYNC_FIRST_STAGE)]
+      if {$index < 0} {
+        utl::error FLW 934 "scan_stitch: chain $chain holds only synchronizer first stages"
+      }
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach name $members {
+      set flop [$block findInst $name]
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    if {$pin eq ""} {
+      drive_port "scan_out\[$chain\]" $previous
+      lappend report "chain $chain: $domain, [llength $members] flops"
+    } else {
+      $pin disconnect
+      $pin connect $previous
+      lappend report "chain $chain: $domain, [llength $members] flops, then [[$pin getInst] getName]"
+    }
+    incr chain
+  }
+}
+
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*} [$bterm getName]]} {
+    incr ports
+  }
+}
+if {$chain != $ports} {
+  utl::error FLW 935 "scan_stitch: chains end at $chain, but there are $ports scan inputs"
+}
+
+set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $file [join $report \n]
+close $file
+utl::info FLW 936 "scan_stitch: [join $report {; }]"

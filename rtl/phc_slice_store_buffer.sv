@@ -1,0 +1,165 @@
+// Store buffer of merged bank rows, drained into the data banks in free cycles.
+module phc_slice_store_buffer
+  import phc_pkg::*;
+#(
+  parameter int ROWS = 2                                 // rows a bank
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // READ-THROUGH IN S3
+  input  logic [WAYS-1:0][7:0]    read_address,          // row each bank was read at
+  input  logic [WAYS-1:0][127:0]  bank_rdata,
+  output logic [WAYS-1:0][127:0]  merged,
+
+  // STORE IN S3
+  input  logic                    store,
+  input  logic [1:0]              store_bank,
+  input  logic [127:0]            store_data,            // the whole merged row
+  output logic                    store_accept,          // a matching or free row
+
+  // RETIRE AFTER A VICTIM OR RELEASE READ IN S3
+  input  logic                    retire,
+
+  // FREE THE ROWS OF A WAY BEING FILLED IN S2
+  input  logic                    fill_free,
+  input  logic [SET_W-1:0]        fill_set,
+  input  logic [1:0]              fill_way,
+
+  // DRAIN
+  output logic [WAYS-1:0]         drain_valid,
+  output logic [WAYS-1:0][7:0]    drain_address,
+  output logic [WAYS-1:0][127:0]  drain_data,
+  input  logic [WAYS-1:0]         drain_done,
+
+  output logic                    full                   // some bank has no free row
+);
+
+  logic [ROWS-1:0] valid_q [WAYS];
+  logic [7:0]      address_q [WAYS][ROWS];
+  logic [127:0]    data_q [WAYS][ROWS];
+
+  logic [ROWS-1:0] match [WAYS];
+  logic [ROWS-1:0] fill_match [WAYS];
+  logic [ROWS-1:0] drainable [WAYS];
+  logic [ROWS-1:0] drain_row [WAYS];
+  logic [ROWS-1:0] free_row [WAYS];
+  logic [WAYS-1:0] bank_full;
+  logic [ROWS-1:0] store_match;
+  logic [ROWS-1:0] store_free;
+  logic [ROWS-1:0] store_row;
+
+  // MATCH AND MERGE
+  always_comb begin
+    for (int b = 0; b < WAYS; b++) begin
+      merged[b] = bank_rdata[b];
+      for (int r = 0; r < ROWS; r++) begin
+        match[b][r] = valid_q[b][r] && (address_q[b][r] == read_address[b]);
+        fill_match[b][r] = valid_q[b][r] && (address_q[b][r] == {fill_set, 2'(b - int'(fill_way))});
+        if (match[b][r]) begin
+          merged[b] = data_q[b][r];
+        end
+      end
+    end
+  end
+
+  // STORE ROW
+  always_comb begin
+    store_match = match[store_bank];
+    store_free = '0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (!valid_q[store_bank][r]) begin
+        store_free = ROWS'(1) << r;
+      end
+    end
+    store_row = (|store_match) ? store_match : store_free;
+    store_accept = |store_row;
+  end
+
+  // DRAIN CANDIDATES
+  // A row that the store in S3 merges into waits, so the bank never gets the row without the merge. Rows
+  // that a victim or release read retires in this cycle belong to a way that is already invalid.
+  always_comb begin
+    for (int b = 0; b < WAYS; b++) begin
+      drainable[b] = valid_q[b] & ~((retire || (store && (store_bank == 2'(b)))) ? match[b] : '0);
+      drain_row[b] = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (drainable[b][r]) begin
+          drain_row[b] = ROWS'(1) << r;
+        end
+      end
+      drain_valid[b] = |drainable[b];
+      drain_address[b] = '0;
+      drain_data[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (drain_row[b][r]) begin
+          drain_address[b] = address_q[b][r];
+          drain_data[b] = data_q[b][r];
+        end
+      end
+      bank_full[b] = &valid_q[b];
+    end
+  end
+
+  assign full = |bank_full;
+
+  // ROW STATE
+  always_comb begin
+    for (int b = 0; b < WAYS; b++) begin
+      free_row[b] = (drain_done[b] ? drain_row[b] : '0) | (retire ? match[b] : '0) | (fill_free ? fill_match[b] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < WAYS; b++) begin
+        valid_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < WAYS; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (store && (store_bank == 2'(b)) && store_row[r]) begin
+            valid_q[b][r] <= 1'b1;
+          end else if (free_row[b][r]) begin
+            valid_q[b][r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < WAYS; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (store && (store_bank == 2'(b)) && store_row[r]) begin
+          address_q[b][r] <= read_address[b];
+          data_q[b][r] <= store_data;
+        end
+      end
+    end
+  end
+
+  // A store that leaves S3 with a row holds it in the next cycle.
+  logic [1:0]       check_bank_q;
+  logic [ROWS-1:0]  check_row_q;
+  logic             check_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+      check_bank_q <= '0;
+      check_row_q <= '0;
+    end else begin
+      check_q <= store && store_accept;
+      check_bank_q <= store_bank;
+      check_row_q <= store_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!check_q || (|(valid_q[check_bank_q] & check_row_q)));
+    end
+  end
+
+endmodule
