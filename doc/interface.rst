@@ -433,7 +433,10 @@ dropped its own acknowledge, which is within that bound. After a core reset
 the core side starts no access for 31 ``clk`` cycles, so that it has seen
 any acknowledge still on its way to the pin, and a request open across the
 reset or raised just after it is acknowledged up to 5 ``reg_clk`` cycles
-later than that bound. ``reg_ack`` is high
+later than that bound. A core reset takes ``reg_ack`` low at the latest at
+the fourth rising edge of ``reg_clk`` after edge 2 of the core domain (see
+Resets); before that, an acknowledge already on its way may still reach the
+pin. ``reg_ack`` is high
 only while the request is, so it never rises after the master has dropped
 ``reg_req``. ``reg_rdata`` changes only while ``reg_ack`` is low, and neither
 reset clears it.

@@ -4,9 +4,9 @@ Model check
 The miss, fill, release and writeback protocol of the slice and the slice
 pipeline that reads and writes its state are checked in two Murphi models,
 ``model/phc_messages.m`` and ``model/phc_pipeline.m``, with the explicit-state
-checker rumur. Both were written from the architecture plan (Slice, Top-level
-ports, Top-level units) and the design review (R1 to R6) before the slice
-controller's RTL. ``make model`` runs ``model/run_models.sh``, which generates
+checker rumur. Both were written from the architecture plan and the design
+review (R1 to R6) before the slice controller's RTL, and the specification
+(The slice, Release, Prefetch) takes its rules from them. ``make model`` runs ``model/run_models.sh``, which generates
 the C verifiers under ``build/model/``, compiles them with
 ``cc -O2 -mcx16 -lpthread``, runs each with two threads and a limit of 300 s,
 and exits non-zero on any error, deadlock, failed liveness, time-out or missing
@@ -314,9 +314,10 @@ What the models leave out
 Known weaknesses
 ----------------
 
-- The pipeline's data run is bounded to 18 cycles. Starting from a warm cache
-  reaches every counterexample above within 11 cycles, but a fault that needs
-  a longer prefix of traffic would be missed.
+- The pipeline's data run is bounded to 18 cycles. From the warm start the
+  three pipeline counterexamples above are reached in 4, 5 and 10 cycles, but
+  a fault that needs a longer prefix of traffic would be missed there and
+  is left to the control runs (for control faults) and the testbench.
 - Progress is checked at one data value. This is exact only because no data
   value steers a rule, which holds for both models as written.
 - Progress is the liveness "all traffic can drain", which the environment can

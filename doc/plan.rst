@@ -273,9 +273,9 @@ Writes:
 - Writebacks from the four buses are taken line by line, round-robin between
   slices at line boundaries.
 - A beat goes straight to ``pb_wr_*`` when a write credit is there and nothing
-  waits in the writeback staging, and otherwise into the staging. A beat 0
-  leaves only with two credits in hand, so the beat 1 of a line never waits
-  for a credit.
+  waits in the writeback staging, and otherwise into the staging. Each beat
+  leaves on one credit, so the beat 1 of a line may wait in the staging after
+  its beat 0 has gone.
 - ``wb_done`` pulses to the line's slice when its last beat is accepted on the
   write channel.
 

@@ -44,9 +44,9 @@ ORFS_TOP = $(call orfs,phc_top,$(TOP_WORK),$(TOP_VERILOG_FILES))
 # they change, so a stage reruns on new content and never on a new date alone.
 # $(1) stamp, $(2) input files, $(3) settings text
 define write_stamp
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's|$(PHC_ROOT)/||'; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@mkdir -p $(dir $(1)); new=$$(mktemp $(1).XXXXXX); \
+	{ sha256sum $(2) | sed 's|$(PHC_ROOT)/||'; echo '$(3)'; } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 .PHONY: FORCE

@@ -294,7 +294,6 @@ var
   found: boolean;
   free_entry: boolean;
   victim_needed: boolean;
-  answer: boolean;
 begin
   buffered := store_buffer;
   for x: way_t do

@@ -1,6 +1,12 @@
 package phc_ref;
   import phc_pkg::*;
 
+  // ENGINE OPERATIONS
+  localparam logic [1:0] ENGINE_LOAD = 2'd0;
+  localparam logic [1:0] ENGINE_STORE = 2'd1;
+  localparam logic [1:0] ENGINE_RELEASE = 2'd2;
+  localparam logic [1:0] ENGINE_RESERVED = 2'd3;
+
   // TRANSACTIONS
   typedef struct packed {
     logic [1:0]          op;
@@ -61,8 +67,8 @@ package phc_ref;
 
   function automatic bit status_allowed(logic [1:0] op, logic [1:0] status);
     case (op)
-      OP_LOAD, OP_STORE: return status == ST_HIT || status == ST_MISS;
-      OP_RELEASE: return status == ST_RELEASED || status == ST_MISS;
+      ENGINE_LOAD, ENGINE_STORE: return status == ST_HIT || status == ST_MISS;
+      ENGINE_RELEASE: return status == ST_RELEASED || status == ST_MISS;
       default: return status == ST_ERROR;
     endcase
   endfunction

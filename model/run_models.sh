@@ -4,7 +4,7 @@ set -u
 model_dir=${MODEL_DIR:-$(cd "$(dirname "$0")" && pwd)}
 build_dir=${BUILD_DIR:-$(cd "$model_dir/.." && pwd)/build/model}
 threads=2
-time_limit=300
+time_limit=${TIME_LIMIT:-300}
 
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -68,7 +68,9 @@ run() {
     echo "FAIL $name: time-out after ${time_limit} s"
     failed=$((failed + 1))
   elif [ "$status" != 0 ]; then
-    echo "FAIL $name: verifier exit status $status, $(grep -m 1 -E 'failed|violated|deadlock|error' "$log" | sed 's/^[[:space:]]*//')"
+    local reason
+    reason=$(awk '/error trace for the error/ { found = 1; next } found && NF { sub(/^[[:space:]]+/, ""); print; exit }' "$log")
+    echo "FAIL $name: verifier exit status $status, ${reason:-no error line found}"
     failed=$((failed + 1))
   elif ! grep -q "No error found" "$log" || [ -z "$states" ]; then
     echo "FAIL $name: no result line in $log"

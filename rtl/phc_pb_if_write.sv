@@ -66,8 +66,7 @@ module phc_pb_if_write
   logic [5:0]           write_credit;
   logic [5:0]           write_credit_next;
   logic                 credit_return;
-  logic                 credit_for_input;
-  logic                 credit_for_read;
+  logic                 credit_ready;
 
   // STEP CONTROL
   logic                 staged_any;
@@ -75,7 +74,6 @@ module phc_pb_if_write
   logic                 read_go;
   logic                 cut_go;
   logic                 write_go;
-  logic                 realign;
   logic                 send;
   logic                 send_last;
   logic [1:0]           send_slice;
@@ -105,7 +103,7 @@ module phc_pb_if_write
   assign owner_next = line_open_next || (wb_valid[owner] && !line_end) ? owner : pick;
 
   // The input register must empty every cycle, so ready keeps room for two more rows. While staged
-  // beats can be sent, ready stays low so that the staging drains at one beat a cycle.
+  // beats can be sent back to back, ready stays low so that the staging drains at one beat a cycle.
   assign ready_next = stage_count_next + {6'd0, transfer} < 7'(STAGE_ROWS - 1)
                    && (stage_count_next == 7'd0 || write_credit_next < 6'd2);
 
@@ -138,20 +136,15 @@ module phc_pb_if_write
   end
 
   // STEP CONTROL
-  // Beat 0 leaves only with two credits, so beat 1 never waits for a credit and a staged line
-  // always starts on an even row.
-  assign credit_for_input = input_last ? write_credit != 6'd0 : write_credit > 6'd1;
-  assign credit_for_read = stage_read_ptr[0] ? write_credit != 6'd0 : write_credit > 6'd1;
+  // Each beat leaves on one credit, so beat 1 may wait in the staging after beat 0 has gone.
+  assign credit_ready = write_credit != 6'd0;
   assign staged_any = stage_count != 7'd0;
   assign path_busy = staged_any || read_pending;
-  assign cut_go = input_valid && !path_busy && credit_for_input;
+  assign cut_go = input_valid && !path_busy && credit_ready;
 
   // A beat that cannot cut through is written at once, ahead of a staging read.
   assign write_go = input_valid && !cut_go;
-  assign read_go = staged_any && credit_for_read && !write_go;
-
-  // A beat 1 that cuts through after its beat 0 was staged leaves an odd row, skipped here.
-  assign realign = cut_go && input_last && stage_write_ptr[0];
+  assign read_go = staged_any && credit_ready && !write_go;
 
   assign stage_count_next = stage_count + {6'd0, write_go} - {6'd0, read_go};
   assign write_credit_next = write_credit + {5'd0, credit_return} - {5'd0, read_go || cut_go};
@@ -167,10 +160,13 @@ module phc_pb_if_write
       write_credit <= 6'd0;
     end else begin
       stage_count <= stage_count_next;
-      if (write_go || realign) begin
+      // A beat that cuts through still steps both pointers over its row, so that every line
+      // keeps an even and odd row pair and a beat 1 staged after its beat 0 has left lands on
+      // the odd row.
+      if (write_go || cut_go) begin
         stage_write_ptr <= stage_write_ptr + 6'd1;
       end
-      if (read_go || realign) begin
+      if (read_go || cut_go) begin
         stage_read_ptr <= stage_read_ptr + 6'd1;
       end
       read_pending <= read_go;
@@ -185,9 +181,10 @@ module phc_pb_if_write
   assign ram_wdata = input_data;
   assign ram_addr = write_go ? stage_write_ptr : stage_read_ptr;
 
-  // A beat 0 is written only with two rows free, so its line entry is no longer in use.
+  // Both beats write the line entry, since beat 0 may have cut through. A beat 0 is written only
+  // with two rows free, so the entry it takes is no longer in use.
   always_ff @(posedge clk) begin
-    if (write_go && !input_last) begin
+    if (write_go) begin
       line_table[stage_write_ptr[5:1]] <= {input_slice, input_line};
     end
     if (read_go) begin

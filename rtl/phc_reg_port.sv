@@ -23,6 +23,7 @@ module phc_reg_port (
 
   // REGISTER CLOCK SIDE
   logic        request;                  // to the core
+  logic        request_idle;             // request low at the previous edge
   logic        held_we;
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
@@ -40,19 +41,25 @@ module phc_reg_port (
   logic        settled;
 
   // REQUEST AND HELD FIELDS
-  // reg_ack holds until the request falls, so a core reset cannot cut it short. Because reg_ack
-  // falls before the core acknowledge does, a new request waits until that acknowledge is seen low.
-  // A register-port reset holds the request low for at least one reg_clk period, which at the
-  // specified clocks is long enough for the core to see it fall and drop its acknowledge.
+  // reg_ack follows the core acknowledge, so a core reset takes it low, and it never rises once
+  // reg_req is sampled low. Because reg_ack falls before the core acknowledge does, a new request
+  // waits until that acknowledge is seen low.
+  // After a core reset the core may serve an open request again just as the master drops it, and
+  // that acknowledge can still be in the synchronizer when the core acknowledge is seen low. A new
+  // request therefore also waits until the request has been low at two edges, by which time any
+  // such acknowledge has come through and gone. A register-port reset holds the request low long
+  // enough for the core to see it fall and drop its acknowledge.
   assign request_start = reg_req && !request;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
+      request_idle <= 1'b1;
       reg_ack <= 1'b0;
     end else begin
-      request <= reg_req && (request || !core_ack_synced);
-      reg_ack <= request && (reg_ack || core_ack_synced);
+      request <= reg_req && (request || (request_idle && !core_ack_synced));
+      request_idle <= !request;
+      reg_ack <= reg_req && request && core_ack_synced;
     end
   end
 

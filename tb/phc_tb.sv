@@ -99,6 +99,7 @@ module phc_tb;
   localparam int REG_ACK_CYCLES = 7;           // six cycles, counted by the master from its raise
   localparam int REG_ACK_CORE_RESET = 12;      // five more for a request open across a core reset
   localparam int REG_DROP_CYCLES = 3;          // two cycles, counted by the master from its drop
+  localparam int FILLS_MAX = 24;               // outstanding fills of a slice, the largest MSHR_ENTRIES
 
   // ACCESS FLAGS
   localparam int F_PROBE = 1;                  // uncontended: exact latency
@@ -295,9 +296,9 @@ module phc_tb;
   function automatic string describe(request_t request);
     string name;
     case (request.op)
-      OP_LOAD: name = "load";
-      OP_STORE: name = "store";
-      OP_RELEASE: name = "release";
+      ENGINE_LOAD: name = "load";
+      ENGINE_STORE: name = "store";
+      ENGINE_RELEASE: name = "release";
       default: name = "op3";
     endcase
     return $sformatf("%s handle %05h word %0d", name, request.handle, request.word);
@@ -416,14 +417,14 @@ module phc_tb;
   function automatic bit may_present(int engine, access_t access);
     logic [HANDLE_W-1:0] handle;
     handle = access.request.handle;
-    if (access.request.op == OP_RESERVED) begin
+    if (access.request.op == ENGINE_RESERVED) begin
       return 1'b1;
     end
     if (lock_owner.exists(handle)) begin
       if (lock_owner[handle] != engine) begin
         return 1'b0;
       end
-      if (access.request.op == OP_RELEASE && handle_busy_elsewhere(engine, handle)) begin
+      if (access.request.op == ENGINE_RELEASE && handle_busy_elsewhere(engine, handle)) begin
         return 1'b0;
       end
     end
@@ -453,7 +454,7 @@ module phc_tb;
     n = stream_count[engine]++;
     size = stream_lines[engine].size();
     line = stream_lines[engine][n % size];
-    access.request.op = (stream_store_every[engine] > 0 && n % stream_store_every[engine] == 0) ? OP_STORE : OP_LOAD;
+    access.request.op = (stream_store_every[engine] > 0 && n % stream_store_every[engine] == 0) ? ENGINE_STORE : ENGINE_LOAD;
     access.request.thread = '0;
     access.request.handle = line[LINE_W-1:3];
     if (stream_quarter[engine] >= 0) begin
@@ -488,17 +489,17 @@ module phc_tb;
     access.request.data = random_word();
     access.flags = 0;
     if (choice < 2) begin
-      access.request.op = OP_RESERVED;
+      access.request.op = ENGINE_RESERVED;
     end else if (choice < 2 + random_release_percent) begin
-      access.request.op = OP_RELEASE;
+      access.request.op = ENGINE_RELEASE;
       lock_owner[handle] = engine;
       if (reusable.exists(handle) && random_percent(50)) begin
         access.flags = F_NEW_PACKET;
       end
     end else if (choice < 50) begin
-      access.request.op = OP_STORE;
+      access.request.op = ENGINE_STORE;
     end else begin
-      access.request.op = OP_LOAD;
+      access.request.op = ENGINE_LOAD;
     end
     next_id++;
     access.id = next_id;
@@ -524,7 +525,7 @@ module phc_tb;
       fail($sformatf("engine %0d %s still answered 1 after %0d cycles and %0d tries",
                      engine, describe(access.request), cycle - access.first_cycle, access.retries));
       finish_access(engine, access, ST_MISS);
-      if (access.request.op == OP_RELEASE) begin
+      if (access.request.op == ENGINE_RELEASE) begin
         lock_owner.delete(access.request.handle);
       end
       return;
@@ -588,12 +589,12 @@ module phc_tb;
       finish_access(engine, access, response.status);
       return;
     end
-    if (!(access.request.op == OP_LOAD && response.status == ST_HIT) && response.data != '0) begin
+    if (!(access.request.op == ENGINE_LOAD && response.status == ST_HIT) && response.data != '0) begin
       fail($sformatf("engine %0d %s status %0d carries data %08h", engine, describe(access.request),
                      response.status, response.data));
     end
 
-    if (access.request.op == OP_LOAD || access.request.op == OP_STORE) begin
+    if (access.request.op == ENGINE_LOAD || access.request.op == ENGINE_STORE) begin
       if (latency < HIT_LATENCY) begin
         fail($sformatf("engine %0d %s answered after %0d cycles", engine, describe(access.request), latency));
       end
@@ -613,7 +614,7 @@ module phc_tb;
           fail($sformatf("engine %0d %s hit while the fill read of cycle %0d has not delivered its data",
                          engine, describe(access.request), reads_in_flight[line]));
         end
-        if (access.request.op == OP_LOAD) begin
+        if (access.request.op == ENGINE_LOAD) begin
           expected = memory.word_value(line, access.request.word[3:0]);
           if (response.data != expected) begin
             fail($sformatf("engine %0d %s returned %08h, expected %08h", engine, describe(access.request),
@@ -637,7 +638,7 @@ module phc_tb;
           retry_access(engine, access);
         end
       end
-    end else if (access.request.op == OP_RELEASE) begin
+    end else if (access.request.op == ENGINE_RELEASE) begin
       if ((access.flags & F_PROBE) && latency != RELEASE_LATENCY) begin
         fail($sformatf("engine %0d uncontended release answered after %0d cycles, not %0d",
                        engine, latency, RELEASE_LATENCY));
@@ -672,7 +673,7 @@ module phc_tb;
 
     // release holds the port up to its response
     foreach (outstanding[engine][i]) begin
-      if (outstanding[engine][i].request.op == OP_RELEASE && eng_req_ready[engine]) begin
+      if (outstanding[engine][i].request.op == ENGINE_RELEASE && eng_req_ready[engine]) begin
         fail($sformatf("engine %0d ready while its release (accepted in cycle %0d) is outstanding",
                        engine, outstanding[engine][i].accept_cycle));
       end
@@ -856,7 +857,7 @@ module phc_tb;
     stored_lines.delete(pb_rd_addr);
     slice = handle_slice(pb_rd_addr[LINE_W-1:3]);
     reads_per_slice[slice]++;
-    if (reads_per_slice[slice] > MSHR_MAX) begin
+    if (reads_per_slice[slice] > FILLS_MAX) begin
       fail($sformatf("slice %0d has %0d fills outstanding, more than any MSHR_ENTRIES allows",
                      slice, reads_per_slice[slice]));
     end
@@ -1432,7 +1433,7 @@ module phc_tb;
   task automatic make_present(input int engine, input logic [HANDLE_W-1:0] handle, input int lines = 8);
     for (int l = 0; l < lines; l++) begin
       /* verilator unroll_disable */
-      void'(push_access(engine, OP_LOAD, handle, 7'(16 * l), '0, '0));
+      void'(push_access(engine, ENGINE_LOAD, handle, 7'(16 * l), '0, '0));
     end
   endtask
 
@@ -1442,25 +1443,25 @@ module phc_tb;
   task automatic latency_probes(input int engine, input logic [HANDLE_W-1:0] handle);
     int id;
     wait_quiet("latency probe");
-    id = push_access(engine, OP_LOAD, handle, 7'd37, '0, '0, F_PROBE | F_NO_RETRY);
+    id = push_access(engine, ENGINE_LOAD, handle, 7'd37, '0, '0, F_PROBE | F_NO_RETRY);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_LOAD, handle, 7'd37, '0, '0, F_PROBE);
+    id = push_access(engine, ENGINE_LOAD, handle, 7'd37, '0, '0, F_PROBE);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_LOAD, handle, 7'd38, '0, '0, F_PROBE | F_MUST_HIT);
+    id = push_access(engine, ENGINE_LOAD, handle, 7'd38, '0, '0, F_PROBE | F_MUST_HIT);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_STORE, handle, 7'd39, 4'hF, random_word(), F_PROBE | F_MUST_HIT);
+    id = push_access(engine, ENGINE_STORE, handle, 7'd39, 4'hF, random_word(), F_PROBE | F_MUST_HIT);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_LOAD, handle, 7'd39, '0, '0, F_PROBE | F_MUST_HIT);
+    id = push_access(engine, ENGINE_LOAD, handle, 7'd39, '0, '0, F_PROBE | F_MUST_HIT);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_RELEASE, handle, '0, '0, '0, F_PROBE | F_NO_RETRY);
+    id = push_access(engine, ENGINE_RELEASE, handle, '0, '0, '0, F_PROBE | F_NO_RETRY);
     wait_access(id);
     wait_quiet("latency probe");
-    id = push_access(engine, OP_RELEASE, handle, '0, '0, '0, F_PROBE | F_MUST_HIT);
+    id = push_access(engine, ENGINE_RELEASE, handle, '0, '0, '0, F_PROBE | F_MUST_HIT);
     wait_access(id);
   endtask
 
@@ -1495,7 +1496,7 @@ module phc_tb;
   // Releases every handle of a list, each by an engine of its own, and checks the packet buffer.
   task automatic flush_handles(input logic [HANDLE_W-1:0] handles [$], input string what);
     foreach (handles[i]) begin
-      void'(push_access(i % ENGINES, OP_RELEASE, handles[i], '0, '0, '0));
+      void'(push_access(i % ENGINES, ENGINE_RELEASE, handles[i], '0, '0, '0));
     end
     wait_quiet(what);
   endtask

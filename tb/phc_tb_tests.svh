@@ -52,7 +52,7 @@
   function automatic void read_line(int engine, logic [HANDLE_W-1:0] handle, int line, int flags = 0);
     for (int k = 0; k < 16; k++) begin
       /* verilator unroll_disable */
-      void'(push_access(engine, OP_LOAD, handle, 7'(16 * line + k), '0, '0, flags));
+      void'(push_access(engine, ENGINE_LOAD, handle, 7'(16 * line + k), '0, '0, flags));
     end
   endfunction
 
@@ -66,8 +66,8 @@
   function automatic void dirty_handle(int engine, logic [HANDLE_W-1:0] handle, int flags = 0);
     for (int l = 0; l < 8; l++) begin
       /* verilator unroll_disable */
-      void'(push_access(engine, OP_STORE, handle, 7'(16 * l + (l * 5) % 16), 4'hF, random_word(), flags));
-      void'(push_access(engine, OP_STORE, handle, 7'(16 * l + (l * 5 + 9) % 16), 4'(random_range(1, 15)),
+      void'(push_access(engine, ENGINE_STORE, handle, 7'(16 * l + (l * 5) % 16), 4'hF, random_word(), flags));
+      void'(push_access(engine, ENGINE_STORE, handle, 7'(16 * l + (l * 5 + 9) % 16), 4'(random_range(1, 15)),
                         random_word(), flags));
     end
   endfunction
@@ -208,7 +208,7 @@
       for (int j = 0; j < 2; j++) begin
         for (int l = 0; l < 8; l++) begin
           /* verilator unroll_disable */
-          void'(push_access(l % 2 == 0 ? s : s + 4, OP_LOAD, late[s][j], 7'(16 * l + j), '0, '0, F_MUST_HIT));
+          void'(push_access(l % 2 == 0 ? s : s + 4, ENGINE_LOAD, late[s][j], 7'(16 * l + j), '0, '0, F_MUST_HIT));
         end
       end
     end
@@ -234,11 +234,11 @@
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
       for (int k = 0; k < 8; k++) begin
-        void'(push_access(k % 2 == 0 ? s : s + 4, OP_RELEASE, resident[s][k], '0, '0, '0));
+        void'(push_access(k % 2 == 0 ? s : s + 4, ENGINE_RELEASE, resident[s][k], '0, '0, '0));
       end
       for (int j = 0; j < 2; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(j == 0 ? s : s + 4, OP_RELEASE, late[s][j], '0, '0, '0));
+        void'(push_access(j == 0 ? s : s + 4, ENGINE_RELEASE, late[s][j], '0, '0, '0));
       end
     end
     wait_quiet("release phase");
@@ -318,9 +318,9 @@
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
       for (int k = 0; k < 8; k++) begin
-        void'(push_access(k % 2 == 0 ? s : s + 4, OP_RELEASE, stalled[s][k], '0, '0, '0));
+        void'(push_access(k % 2 == 0 ? s : s + 4, ENGINE_RELEASE, stalled[s][k], '0, '0, '0));
       end
-      void'(push_access(s, OP_RELEASE, late[s][0], '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, late[s][0], '0, '0, '0));
     end
     wait_engines_idle("stalled release phase");
     stalls_on = 1'b0;
@@ -447,7 +447,7 @@
         // five stores alone
         for (int j = 0; j < 5; j++) begin
           /* verilator unroll_disable */
-          void'(push_access(engine_a, OP_STORE, handles[j], 7'(4 * q + j % 4), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(4 * q + j % 4), 4'hF, random_word()));
         end
         wait_quiet("store burst");
 
@@ -463,13 +463,13 @@
         wait_cycles(12);
         for (int j = 0; j < 5; j++) begin
           /* verilator unroll_disable */
-          void'(push_access(engine_a, OP_STORE, handles[j], 7'(4 * q + (j + 1) % 4), 4'(random_range(1, 15)),
+          void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(4 * q + (j + 1) % 4), 4'(random_range(1, 15)),
                             random_word()));
         end
         wait_cycles(30);
         for (int j = 0; j < 8; j++) begin
           /* verilator unroll_disable */
-          void'(push_access(engine_a, OP_STORE, handles[j % 5], 7'(4 * q + (j + 2) % 4), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handles[j % 5], 7'(4 * q + (j + 2) % 4), 4'hF, random_word()));
         end
         wait_pending_drained("store burst against loads");
         generator[engine_b] = GEN_NONE;
@@ -478,8 +478,8 @@
         // both engines store into the bank at once
         for (int j = 0; j < 5; j++) begin
           /* verilator unroll_disable */
-          void'(push_access(engine_a, OP_STORE, handles[j], 7'(4 * q + (j + 3) % 4), 4'hF, random_word()));
-          void'(push_access(engine_b, OP_STORE, handles[j + 3], 7'(4 * q + j % 4), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(4 * q + (j + 3) % 4), 4'hF, random_word()));
+          void'(push_access(engine_b, ENGINE_STORE, handles[j + 3], 7'(4 * q + j % 4), 4'hF, random_word()));
         end
         wait_quiet("two store bursts");
 
@@ -489,6 +489,34 @@
           read_line(engine_b, handles[j], 0, F_MUST_HIT);
         end
         wait_quiet("store burst read back");
+      end
+
+      // Stores to one row back to back, each merging into the row the one ahead buffered: alone,
+      // with the other engine keeping the bank busy, and with a gap between them.
+      for (int variant = 0; variant < 3; variant++) begin
+        /* verilator unroll_disable */
+        if (variant == 1) begin
+          stream_lines[engine_b].delete();
+          for (int j = 5; j < 8; j++) begin
+            /* verilator unroll_disable */
+            stream_lines[engine_b].push_back({handles[j], 3'd0});
+          end
+          stream_store_every[engine_b] = 0;
+          stream_quarter[engine_b] = 0;
+          generator[engine_b] = GEN_STREAM;
+          wait_cycles(12);
+        end
+        void'(push_access(engine_a, ENGINE_STORE, handles[0], 7'(variant), 4'h5, random_word()));
+        if (variant == 2) begin
+          wait_cycles(2);
+        end
+        void'(push_access(engine_a, ENGINE_STORE, handles[0], 7'(variant), 4'hA, random_word()));
+        void'(push_access(engine_a, ENGINE_STORE, handles[0], 7'(variant + 1), 4'hF, random_word()));
+        void'(push_access(engine_a, ENGINE_STORE, handles[0], 7'(variant), 4'h3, random_word()));
+        read_line(engine_a, handles[0], 0, F_MUST_HIT);
+        wait_pending_drained("stores to one row");
+        generator[engine_b] = GEN_NONE;
+        wait_quiet("stores to one row");
       end
 
       // Every line is present, so a load never misses and a store answers 1 only for a full buffer.
@@ -505,7 +533,7 @@
       end
       for (int j = 0; j < 8; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(engine_a, OP_RELEASE, handles[j], '0, '0, '0));
+        void'(push_access(engine_a, ENGINE_RELEASE, handles[j], '0, '0, '0));
       end
       wait_quiet("store burst release");
     end
@@ -556,11 +584,16 @@
         end
 
         // stores into several lines, the last one directly ahead of the release
-        void'(push_access(engine_a, OP_STORE, handle, 7'(16 * 0 + round), 4'hF, random_word()));
-        void'(push_access(engine_a, OP_STORE, handle, 7'(16 * 3 + 4 + round), 4'h6, random_word()));
-        void'(push_access(engine_a, OP_STORE, handle, 7'(16 * 7 + 8 + round), 4'hF, random_word()));
-        void'(push_access(engine_a, OP_STORE, handle, 7'(16 * 7 + 12 + round % 4), 4'hF, random_word()));
-        void'(push_access(engine_a, OP_RELEASE, handle, '0, '0, '0, round == 5 ? F_NEW_PACKET : 0));
+        // Odd rounds dirty only line 6, whose writeback is still on its way at the last line operation.
+        if (round % 2 == 1) begin
+          void'(push_access(engine_a, ENGINE_STORE, handle, 7'(16 * 6 + round), 4'hF, random_word()));
+        end else begin
+          void'(push_access(engine_a, ENGINE_STORE, handle, 7'(16 * 0 + round), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handle, 7'(16 * 3 + 4 + round), 4'h6, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handle, 7'(16 * 7 + 8 + round), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handle, 7'(16 * 7 + 12 + round % 4), 4'hF, random_word()));
+        end
+        void'(push_access(engine_a, ENGINE_RELEASE, handle, '0, '0, '0, round == 5 ? F_NEW_PACKET : 0));
         wait_pending_drained("store then release");
         wait_directed_done("store then release");
         generator[engine_b] = GEN_NONE;
@@ -581,9 +614,9 @@
         wait_quiet("refill read");
         for (int j = 0; j < 4; j++) begin
           /* verilator unroll_disable */
-          void'(push_access(engine_b, OP_RELEASE, refill[j], '0, '0, '0));
+          void'(push_access(engine_b, ENGINE_RELEASE, refill[j], '0, '0, '0));
         end
-        void'(push_access(engine_b, OP_RELEASE, holder, '0, '0, '0));
+        void'(push_access(engine_b, ENGINE_RELEASE, holder, '0, '0, '0));
         wait_quiet("refill release");
 
         // the released data comes back from the packet buffer
@@ -591,7 +624,7 @@
         read_line(engine_a, handle, 3);
         read_line(engine_a, handle, 7);
         wait_quiet("reload");
-        void'(push_access(engine_a, OP_RELEASE, handle, '0, '0, '0));
+        void'(push_access(engine_a, ENGINE_RELEASE, handle, '0, '0, '0));
         wait_quiet("reload release");
       end
     end
@@ -640,13 +673,13 @@
       // four dirty lines fill set {2, 4}
       for (int j = 0; j < 4; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(engine_a, OP_LOAD, handles[j], 7'(16 * 4), '0, '0));
+        void'(push_access(engine_a, ENGINE_LOAD, handles[j], 7'(16 * 4), '0, '0));
       end
       wait_quiet("evict setup");
       for (int j = 0; j < 4; j++) begin
         /* verilator unroll_disable */
         for (int k = 0; k < 16; k += 5) begin
-          void'(push_access(engine_a, OP_STORE, handles[j], 7'(16 * 4 + k), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(16 * 4 + k), 4'hF, random_word()));
         end
       end
       wait_quiet("evict setup");
@@ -654,10 +687,10 @@
       // A fifth line evicts one of them. Its writeback cannot leave, so the reload must keep missing.
       // Stores to all four follow the miss at once: the one to the chosen victim must miss, or it
       // would be lost to the writeback and the install.
-      void'(push_access(engine_b, OP_LOAD, handles[4], 7'(16 * 4 + 1), '0, '0));
+      void'(push_access(engine_b, ENGINE_LOAD, handles[4], 7'(16 * 4 + 1), '0, '0));
       for (int j = 0; j < 4; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(engine_a, OP_STORE, handles[j], 7'(16 * 4 + 2 + j), 4'hF, random_word(), F_NO_RETRY));
+        void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(16 * 4 + 2 + j), 4'hF, random_word(), F_NO_RETRY));
       end
       wait_engines_idle("eviction");
       for (int j = 0; j < 4; j++) begin
@@ -670,10 +703,39 @@
       end
 
       // hits on other lines go on meanwhile
-      void'(push_access(engine_b, OP_LOAD, handles[4], 7'(16 * 4 + 2), '0, '0, F_MUST_HIT));
+      void'(push_access(engine_b, ENGINE_LOAD, handles[4], 7'(16 * 4 + 2), '0, '0, F_MUST_HIT));
       wait_cycles(20);
       write_credit_hold = 1'b0;
       wait_quiet("reload");
+
+      // A store directly ahead of the miss that evicts its line: the line is still clean when the
+      // victim is picked, and the writeback must carry the store. The other three lines of the set
+      // are touched first, so that the stored line is the least recently used.
+      for (int round = 0; round < 4; round++) begin
+        /* verilator unroll_disable */
+        for (int j = 6; j < 10; j++) begin
+          /* verilator unroll_disable */
+          void'(push_access(engine_a, ENGINE_LOAD, handles[j], 7'(16 * 5), '0, '0));
+        end
+        wait_quiet("store ahead of an eviction");
+        for (int j = 1; j < 4; j++) begin
+          /* verilator unroll_disable */
+          void'(push_access(engine_a, ENGINE_LOAD, handles[6 + (round + j) % 4], 7'(16 * 5 + 1), '0, '0));
+        end
+        wait_quiet("store ahead of an eviction");
+        void'(push_access(engine_a, ENGINE_STORE, handles[6 + round], 7'(16 * 5 + 7), 4'hF, random_word()));
+        void'(push_access(engine_a, ENGINE_LOAD, handles[round], 7'(16 * 5 + 2), '0, '0));
+        wait_quiet("store ahead of an eviction");
+        read_line(engine_b, handles[6 + round], 5);
+        wait_quiet("store ahead of an eviction");
+        void'(push_access(engine_b, ENGINE_RELEASE, handles[round], '0, '0, '0));
+        wait_quiet("store ahead of an eviction");
+      end
+      for (int j = 6; j < 10; j++) begin
+        /* verilator unroll_disable */
+        void'(push_access(engine_a, ENGINE_RELEASE, handles[j], '0, '0, '0));
+      end
+      wait_quiet("store ahead of an eviction");
 
       // The same with more dirty victims than the staging takes from one slice.
       write_credit_hold = 1'b1;
@@ -681,14 +743,14 @@
       for (int j = 0; j < 12; j++) begin
         /* verilator unroll_disable */
         for (int l = 0; l < 8; l++) begin
-          void'(push_access(engine_a, OP_STORE, handles[j], 7'(16 * l + j), 4'hF, random_word()));
+          void'(push_access(engine_a, ENGINE_STORE, handles[j], 7'(16 * l + j), 4'hF, random_word()));
         end
       end
       wait_cycles(600);
       victims = 0;
       for (int j = 0; j < 12; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(engine_b, OP_LOAD, handles[11 - j], 7'(16 * (j % 8) + 3), '0, '0));
+        void'(push_access(engine_b, ENGINE_LOAD, handles[11 - j], 7'(16 * (j % 8) + 3), '0, '0));
       end
       wait_cycles(300);
       write_credit_hold = 1'b0;
@@ -701,7 +763,7 @@
       wait_quiet("many victims read back", 24, 30000);
       for (int j = 0; j < 12; j++) begin
         /* verilator unroll_disable */
-        void'(push_access(engine_a, OP_RELEASE, handles[j], '0, '0, '0));
+        void'(push_access(engine_a, ENGINE_RELEASE, handles[j], '0, '0, '0));
       end
       wait_quiet("evict release", 24, 30000);
 
@@ -740,7 +802,7 @@
       for (int s = 0; s < SLICES; s++) begin
         /* verilator unroll_disable */
         for (int j = 0; j < (round == 2 ? 2 : 1); j++) begin
-          ids[s][j] = push_access(s, OP_RELEASE, handles[s][j], '0, '0, '0,
+          ids[s][j] = push_access(s, ENGINE_RELEASE, handles[s][j], '0, '0, '0,
                                   F_DISPATCH | (round > 0 ? F_NEW_PACKET : 0));
         end
       end
@@ -771,7 +833,7 @@
       for (int s = 0; s < SLICES; s++) begin
         /* verilator unroll_disable */
         for (int j = 0; j < 2; j++) begin
-          void'(push_access(s, OP_RELEASE, handles[s][j], '0, '0, '0));
+          void'(push_access(s, ENGINE_RELEASE, handles[s][j], '0, '0, '0));
         end
       end
       wait_quiet("release cleanup");
@@ -853,10 +915,10 @@
         // accesses held from the first cycle after the reset
         for (int e = 0; e < ENGINES - 1; e++) begin
           /* verilator unroll_disable */
-          void'(push_access(e, e % 2 ? OP_STORE : OP_LOAD, pool[e], 7'(16 * e + 5), 4'hF, random_word(),
+          void'(push_access(e, e % 2 ? ENGINE_STORE : ENGINE_LOAD, pool[e], 7'(16 * e + 5), 4'hF, random_word(),
                             F_MUST_MISS));
         end
-        void'(push_access(ENGINES - 1, OP_RELEASE, pool[ENGINES - 1], '0, '0, '0, F_MUST_HIT));
+        void'(push_access(ENGINES - 1, ENGINE_RELEASE, pool[ENGINES - 1], '0, '0, '0, F_MUST_HIT));
         push_dispatch(dispatched[0], 512);
       end
     join
@@ -881,7 +943,7 @@
     for (int e = 0; e < ENGINES; e++) begin
       /* verilator unroll_disable */
       foreach (outstanding[e][i]) begin
-        if (outstanding[e][i].request.op == OP_RELEASE) begin
+        if (outstanding[e][i].request.op == ENGINE_RELEASE) begin
           count++;
         end
       end
@@ -928,7 +990,7 @@
     wait_quiet("single write credit");
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_RELEASE, pool[6 * s], '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, pool[6 * s], '0, '0, '0));
     end
     wait_quiet("single write credit", 24, 4000);
     write_credits_initial = 32;
@@ -1088,7 +1150,7 @@
       register_expect(REG_ID, ID_VALUE, "ID");
 
       // an engine access after every reset sees an empty cache
-      id = push_access(i % ENGINES, OP_LOAD, pick_handle(i % SLICES, 3, 90), 7'(i), '0, '0, F_MUST_MISS);
+      id = push_access(i % ENGINES, ENGINE_LOAD, pick_handle(i % SLICES, 3, 90), 7'(i), '0, '0, F_MUST_MISS);
       wait_access(id);
     end
     // A master that keeps reg_req high after the acknowledge: a core reset must still take
@@ -1217,15 +1279,15 @@
     wait_quiet("prefetch of present lines");
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_LOAD, demand[s], 7'd3, '0, '0));
-      void'(push_access(s + 4, OP_STORE, present[s], 7'(16 * s + 2), 4'hF, random_word()));
-      void'(push_access(s + 4, OP_LOAD, present[s], 7'(16 * s + 2), '0, '0, F_MUST_HIT));
-      void'(push_access(s + 4, OP_RESERVED, present[s], 7'd0, '0, '0));
+      void'(push_access(s, ENGINE_LOAD, demand[s], 7'd3, '0, '0));
+      void'(push_access(s + 4, ENGINE_STORE, present[s], 7'(16 * s + 2), 4'hF, random_word()));
+      void'(push_access(s + 4, ENGINE_LOAD, present[s], 7'(16 * s + 2), '0, '0, F_MUST_HIT));
+      void'(push_access(s + 4, ENGINE_RESERVED, present[s], 7'd0, '0, '0));
     end
     wait_quiet("loads and stores");
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_RELEASE, present[s], '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, present[s], '0, '0, '0));
     end
     wait_quiet("release");
     check_counters(1'b1, 1'b1);
@@ -1248,13 +1310,13 @@
     end
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_LOAD, disabled[s], 7'(16 * s), '0, '0, F_MUST_MISS));
+      void'(push_access(s, ENGINE_LOAD, disabled[s], 7'(16 * s), '0, '0, F_MUST_MISS));
     end
     wait_quiet("demand after disabled prefetch");
     register_write(REG_CONTROL, 32'h1);
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_RELEASE, disabled[s], '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, disabled[s], '0, '0, '0));
     end
     wait_quiet("release before dispatch");
     for (int s = 0; s < SLICES; s++) begin
@@ -1265,7 +1327,7 @@
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
       for (int l = 0; l < 4; l++) begin
-        void'(push_access(s + 4, OP_LOAD, disabled[s], 7'(16 * l + 1), '0, '0, F_MUST_HIT));
+        void'(push_access(s + 4, ENGINE_LOAD, disabled[s], 7'(16 * l + 1), '0, '0, F_MUST_HIT));
       end
     end
     wait_quiet("prefetched lines");
@@ -1283,7 +1345,7 @@
     register_expect(REG_DISPATCH_COUNT, 32'h0, "DISPATCH_COUNT after a clearing write");
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
-      void'(push_access(s, OP_RELEASE, disabled[s], '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, disabled[s], '0, '0, '0));
     end
     wait_quiet("cleanup");
     probe_every_slice(7, 37);
@@ -1313,13 +1375,13 @@
       // must wait for it and then read the new packet.
       read_latency_min = 150;
       read_latency_max = 150;
-      void'(push_access(s, OP_LOAD, handle, 7'(16 * 1), '0, '0, F_NO_RETRY));
-      id = push_access(s, OP_LOAD, handle, 7'(16 * 3 + 2), '0, '0, F_NO_RETRY);
+      void'(push_access(s, ENGINE_LOAD, handle, 7'(16 * 1), '0, '0, F_NO_RETRY));
+      id = push_access(s, ENGINE_LOAD, handle, 7'(16 * 3 + 2), '0, '0, F_NO_RETRY);
       wait_access(id);
       read_latency_min = 4;
       read_latency_max = 8;
       wait_cycles(5);
-      id = push_access(s + 4, OP_RELEASE, handle, '0, '0, '0, F_NEW_PACKET | F_DISPATCH);
+      id = push_access(s + 4, ENGINE_RELEASE, handle, '0, '0, '0, F_NEW_PACKET | F_DISPATCH);
       wait_access(id);
       read_line(s, handle, 3);
       read_line(s, handle, 1);
@@ -1327,7 +1389,7 @@
       wait_quiet("release against a pending fill", 24, 4000);
       read_handle(s + 4, handle);
       wait_quiet("release against a pending fill");
-      void'(push_access(s, OP_RELEASE, handle, '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, handle, '0, '0, '0));
       wait_quiet("release against a pending fill");
 
       // A release issued while the prefetcher still holds the handle's operations, with the
@@ -1351,14 +1413,14 @@
       for (int round = 0; round < 3; round++) begin
         /* verilator unroll_disable */
         make_present((s + 2) % 4, handle, 2);
-        void'(push_access((s + 2) % 4, OP_STORE, handle, 7'(5 + round), 4'hF, random_word()));
-        id = push_access((s + 2) % 4, OP_STORE, handle, 7'(16 + 9), 4'h3, random_word());
+        void'(push_access((s + 2) % 4, ENGINE_STORE, handle, 7'(5 + round), 4'hF, random_word()));
+        id = push_access((s + 2) % 4, ENGINE_STORE, handle, 7'(16 + 9), 4'h3, random_word());
         wait_access(id);
         write_credit_hold = round > 0;
         push_dispatch(ahead[round], 128);
         push_dispatch(handle, 512);
         wait_cycles(3 * round);
-        id = push_access((s + 1) % 4, OP_RELEASE, handle, '0, '0, '0);
+        id = push_access((s + 1) % 4, ENGINE_RELEASE, handle, '0, '0, '0);
         wait_cycles(60 * round);
         write_credit_hold = 1'b0;
         wait_access(id, 6000);
@@ -1366,8 +1428,8 @@
         read_line((s + 2) % 4, handle, 0);
         read_line((s + 2) % 4, handle, 1);
         wait_directed_done("dirty release against queued prefetches");
-        void'(push_access((s + 3) % 4, OP_RELEASE, ahead[round], '0, '0, '0));
-        void'(push_access((s + 2) % 4, OP_RELEASE, handle, '0, '0, '0));
+        void'(push_access((s + 3) % 4, ENGINE_RELEASE, ahead[round], '0, '0, '0));
+        void'(push_access((s + 2) % 4, ENGINE_RELEASE, handle, '0, '0, '0));
         wait_directed_done("dirty release against queued prefetches");
       end
       // The release comes 2 to 37 cycles after the descriptors, across the prefetch of its lines.
@@ -1376,18 +1438,18 @@
         push_dispatch(ahead[round % 3], 128);
         push_dispatch(handle, 512);
         wait_cycles(2 + 5 * round);
-        id = push_access((s + 1) % 4, OP_RELEASE, handle, '0, '0, '0, F_NEW_PACKET);
+        id = push_access((s + 1) % 4, ENGINE_RELEASE, handle, '0, '0, '0, F_NEW_PACKET);
         wait_access(id, 6000);
         wait_cycles(40);
         read_handle((s + 2) % 4, handle);
         wait_directed_done("release against queued prefetches");
-        void'(push_access((s + 3) % 4, OP_RELEASE, ahead[round % 3], '0, '0, '0));
-        void'(push_access((s + 2) % 4, OP_RELEASE, handle, '0, '0, '0));
+        void'(push_access((s + 3) % 4, ENGINE_RELEASE, ahead[round % 3], '0, '0, '0));
+        void'(push_access((s + 2) % 4, ENGINE_RELEASE, handle, '0, '0, '0));
         wait_directed_done("release against queued prefetches");
       end
       stop_generators();
       wait_quiet("release against queued prefetches");
-      void'(push_access(s, OP_RELEASE, busy, '0, '0, '0));
+      void'(push_access(s, ENGINE_RELEASE, busy, '0, '0, '0));
       wait_quiet("release against queued prefetches");
     end
     probe_every_slice(7, 39);

@@ -51,6 +51,7 @@ close $file
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay max -through [get_pins */SI] -digits 1 >> $report
+report_checks -path_delay max -from [get_cells -filter "ref_name =~ fakeram*" *] -digits 1 >> $report
 report_tns >> $report
 report_wns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report

@@ -9,9 +9,14 @@ set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set margin $::env(DIE_MARGIN)
 
+# The core is a whole number of rows high and of sites wide.
+set row 0.27
+set site 0.054
 set core_height [expr {2 * $slice_height + $::env(SPINE_HEIGHT) + 2 * $::env(ENGINE_STRIP)}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$::env(DIE_ASPECT) * $die_height}]
+set core_height [expr {ceil($core_height / $row) * $row}]
+set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
+set core_width [expr {ceil(($::env(DIE_ASPECT) * $die_height - 2 * $margin) / $site) * $site}]
+set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
 set column_width [expr {$die_width - 2 * $margin - 2 * $slice_width - $::env(SLICE_CHANNEL)}]
 
 set staging [[ord::get_db] findMaster fakeram7_64x256]
@@ -22,6 +27,6 @@ if {$column_width < 2 * $staging_width} {
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-utl::info FLW 952 "top_outline: die $die_width x $die_height um, packet-buffer column $column_width um"
+utl::info FLW 952 [format "top_outline: die %s x %s um, packet-buffer column %.2f um" $die_width $die_height $column_width]
 
 source [file join [file dirname [info script]] scan_replace.tcl]
