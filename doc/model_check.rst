@@ -132,7 +132,8 @@ Runs
 ----
 
 All figures come from one run of ``model/run_models.sh`` on the project
-machine with rumur 2025.02.02 and two threads. Liveness is checked in
+machine with rumur 2025.02.02 and two threads, which took 8 min 51 s in all
+and ended with ``models: 5 passed, 0 failed``. Liveness is checked in
 separate runs with one data value, because no data value steers the control
 in either model and rumur's liveness pass over the whole data space does not
 finish in time. The pipeline's data run is bounded, because its full state
@@ -148,27 +149,46 @@ space at two values runs far past the limit.
      - Time (s)
    * - messages_data
      - 2 engines, 2 MSHRs, values 0 to 2, complete
-     - RESULT
-     - RESULT
+     - 4,419,174
+     - 205
    * - messages_progress
      - as above, one value, with liveness
-     - RESULT
-     - RESULT
+     - 125,286
+     - 9
    * - pipeline_data
      - 1 MSHR, at most 2 operations in S1 to S3, values 0 and 1, bounded to
        18 cycles from reset and from a cache holding lines 0 and 1
-     - RESULT
-     - RESULT
+     - 1,842,086
+     - 106
    * - pipeline_control
      - 2 MSHRs, at most 3 operations in S1 to S3, one value, complete, with
        liveness
-     - RESULT
-     - RESULT
+     - 561,136
+     - 95
    * - pipeline_prefetch
      - 2 MSHRs, prefetch requests, at most 2 operations in S1 to S3, one
        value, complete, with liveness
-     - RESULT
-     - RESULT
+     - 452,675
+     - 60
+
+The state count of the bounded run changes by a few percent from run to run
+(1,809,412 in an earlier run), because with two threads a state can first be
+reached at different depths. The complete runs repeat exactly.
+
+The driver was seen to fail on bad input. On a copy of the models in which a
+miss clears the drop mark of a matching entry and a merged row may drain in
+the merge cycle, it printed::
+
+  FAIL messages_data: verifier exit status 1, invariant "live fill carries the newest data" failed
+  PASS messages_progress: 134984 states, 10 s
+  FAIL pipeline_data: verifier exit status 1, invariant "home holds the newest data" failed
+  PASS pipeline_control: 561136 states, 92 s
+  PASS pipeline_prefetch: 452675 states, 56 s
+  models: 3 passed, 2 failed
+
+and exited with status 1. With ``TIME_LIMIT=5`` every run reported a time-out
+and the driver exited with status 1. The one-value runs pass on that copy,
+as they should, because both faults are data faults.
 
 Decisions
 ---------
@@ -283,7 +303,8 @@ handle with line 2, and all three lines fall in one set.
        release's line 0 operation takes the victim buffer and its ``req_last``
        operation follows one cycle later. The answer must be 1, and the
        retry after ``wb_done`` answers 2 with the stored data in the packet
-       buffer.
+       buffer. The same holds for H1, whose only line is dirty, so its
+       ``req_last`` operation itself moves the line to the victim buffer.
 
 What the models leave out
 -------------------------
@@ -309,15 +330,18 @@ What the models leave out
 - The ``req_ready`` drop for a bank with no free row is not modeled. It only
   removes input cycles, which the model's environment can always leave idle,
   so the safety results cover it.
+- The install enters S1 two cycles after its fill line is complete. The
+  specification's later install changes only timing, because a buffered fill
+  touches no other state until its install.
 - Response routing to engines and threads, events and counters.
 
 Known weaknesses
 ----------------
 
-- The pipeline's data run is bounded to 18 cycles. From the warm start the
-  three pipeline counterexamples above are reached in 4, 5 and 10 cycles, but
-  a fault that needs a longer prefix of traffic would be missed there and
-  is left to the control runs (for control faults) and the testbench.
+- The pipeline's data run is bounded to 18 cycles. The three pipeline
+  counterexamples above are reached within 13 cycles, but a data fault that
+  needs a longer prefix of traffic would be missed and is left to the
+  testbench. Control faults are covered by the complete one-value runs.
 - Progress is checked at one data value. This is exact only because no data
   value steers a rule, which holds for both models as written.
 - Progress is the liveness "all traffic can drain", which the environment can
