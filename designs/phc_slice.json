@@ -72,7 +72,8 @@
   "model": "model/phc_ref.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x21"
+    "fakeram7_64x21",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -15,6 +15,11 @@ model = ["model/sram/fakeram_256x128.sv"]
 name = "fakeram7_64x21"
 model = ["model/sram/fakeram7_64x21.sv"]
 
+# the staging memories of the top, which the slice's bench instantiates around it
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
 # SLICE PORT BUDGETS
 [[timing.port]]
 name = "*"

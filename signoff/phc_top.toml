@@ -24,3 +24,7 @@ name = "phc_slice"
 lef = "build/phc_slice/views/phc_slice.lef"
 gds = "build/phc_slice/results/asap7/phc_slice/base/6_final.gds"
 lib = { slow = "build/phc_slice/views/phc_slice_slow.lib", typical = "build/phc_slice/views/phc_slice_typical.lib", fast = "build/phc_slice/views/phc_slice_fast.lib" }
+
+[[mutants.keep]]
+module = "phc_clock_gate"
+reason = "the gate's latch and AND must be evaluated as written; flattened into plain logic, the gated clock edge races the registers it clocks and every gated register loads a cycle late"

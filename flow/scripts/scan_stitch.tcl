@@ -55,12 +55,53 @@ proc port_net {name} {
   return $net
 }
 
-# Hands an output port over to a new driver and removes a tie cell that drove only that port.
-proc drive_port {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set old [$bterm getNet]
+# PORT BUFFERS
+# Global placement has put a buffer on every port by now, so a chain starts behind the input
+# buffer of its scan_in port and ends at the input of the output buffer of its scan_out port.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc chain_start {chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  while {[llength [$net getITerms]] == 1} {
+    set load [lindex [$net getITerms] 0]
+    if {![$load isInputSignal] || ![is_buffer [$load getInst]]} {
+      break
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc chain_end {chain} {
+  set end [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set net [$end getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set end [[$driver getInst] findITerm A]
+    set net [$end getNet]
+  }
+  return $end
+}
+
+# Hands the end of a chain to its last flop and removes a tie cell that drove only that end.
+proc connect_end {end net} {
+  set old [$end getNet]
   if {$old ne "NULL"} {
-    $bterm disconnect
+    $end disconnect
     if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
       set tie [[lindex [$old getITerms] 0] getInst]
       if {[string match TIE* [[$tie getMaster] getName]]} {
@@ -69,7 +110,7 @@ proc drive_port {name net} {
       }
     }
   }
-  $bterm connect $net
+  $end connect $net
 }
 
 # FLOPS BY DOMAIN
@@ -93,7 +134,7 @@ foreach inst [$block getInsts] {
 # The top's flops of such a chain go between the port and the block, and the block's chain
 # counts SCAN_BLOCK_CHAIN flops, the longest chain of the block's own run.
 proc block_pin {chain} {
-  foreach iterm [[port_net "scan_in\[$chain\]"] getITerms] {
+  foreach iterm [[chain_start $chain] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return $iterm
     }
@@ -164,7 +205,7 @@ foreach {domain count} $::env(SCAN_DOMAINS) {
       set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
 
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [chain_start $chain]
     foreach name $members {
       set flop [$block findInst $name]
       set si [$flop findITerm SI]
@@ -173,7 +214,7 @@ foreach {domain count} $::env(SCAN_DOMAINS) {
       set previous [[$flop findITerm QN] getNet]
     }
     if {$pin eq ""} {
-      drive_port "scan_out\[$chain\]" $previous
+      connect_end [chain_end $chain] $previous
       lappend report "chain $chain: $domain, [llength $members] flops"
     } else {
       $pin disconnect
