@@ -498,11 +498,15 @@ module phc_slice
   assign hit_row = merged[hit_bank];
   assign load_word = hit_row[32 * s3_word_q[1:0] +: 32];
 
+  // Byte lanes are written at fixed positions. The variable-base form is correct RTL, but Yosys
+  // writes it back as a negative-base select that Verilator 5.046 evaluates wrongly.
   always_comb begin
     store_row = hit_row;
-    for (int i = 0; i < 4; i++) begin
-      if (s3_mask_q[i]) begin
-        store_row[32 * s3_word_q[1:0] + 8 * i +: 8] = s3_data_q[8 * i +: 8];
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (s3_word_q[1:0] == 2'(w) && s3_mask_q[i]) begin
+          store_row[32 * w + 8 * i +: 8] = s3_data_q[8 * i +: 8];
+        end
       end
     end
   end
