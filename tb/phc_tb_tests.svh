@@ -537,6 +537,7 @@
       end
       wait_quiet("store burst release");
     end
+    install_past_buffered_store();
     probe_every_slice(7, 25);
   endtask
 
@@ -651,6 +652,355 @@
     end while (busy);
   endtask
 
+  // REPLACEMENT MODEL
+  // Ways, fill reservations and pseudo-LRU bits of every set, for directed phases that start from an
+  // empty cache and keep to one access a set between quiet points. The tree has ways 0 and 1 under
+  // one node and ways 2 and 3 under the other; bit 0 points to the pair to replace.
+  logic [LINE_W-1:0] way_line [SLICES][64][WAYS];
+  bit                way_valid [SLICES][64][WAYS];
+  bit                way_reserved [SLICES][64][WAYS];
+  bit [2:0]          way_lru [SLICES][64];
+
+  function automatic void ways_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int set = 0; set < 64; set++) begin
+        /* verilator unroll_disable */
+        for (int w = 0; w < WAYS; w++) begin
+          way_valid[s][set][w] = 1'b0;
+          way_reserved[s][set][w] = 1'b0;
+        end
+        way_lru[s][set] = '0;
+      end
+    end
+  endfunction
+
+  function automatic int line_set(logic [LINE_W-1:0] line);
+    return int'({handle_set_key(line[LINE_W-1:3]), line[2:0]});
+  endfunction
+
+  function automatic void ways_touch(int slice, int set, int way);
+    way_lru[slice][set][0] = !way[1];
+    if (way[1]) begin
+      way_lru[slice][set][2] = !way[0];
+    end else begin
+      way_lru[slice][set][1] = !way[0];
+    end
+  endfunction
+
+  // Lowest invalid way that no fill has reserved, else the pseudo-LRU way if free, else the lowest free way.
+  function automatic int ways_victim(int slice, int set);
+    int lru_way;
+    for (int w = 0; w < WAYS; w++) begin
+      /* verilator unroll_disable */
+      if (!way_valid[slice][set][w] && !way_reserved[slice][set][w]) begin
+        return w;
+      end
+    end
+    lru_way = way_lru[slice][set][0] ? 2 + int'(way_lru[slice][set][2]) : int'(way_lru[slice][set][1]);
+    if (!way_reserved[slice][set][lru_way]) begin
+      return lru_way;
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      /* verilator unroll_disable */
+      if (!way_reserved[slice][set][w]) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The flags that a load of the line must meet, with its effect on the model: a hit moves the
+  // pseudo-LRU bits, and a miss reserves its victim way and moves them too.
+  function automatic int ways_load(logic [LINE_W-1:0] line);
+    int slice;
+    int set;
+    int victim;
+    slice = int'(handle_slice(line[LINE_W-1:3]));
+    set = line_set(line);
+    for (int w = 0; w < WAYS; w++) begin
+      /* verilator unroll_disable */
+      if (way_valid[slice][set][w] && way_line[slice][set][w] == line) begin
+        ways_touch(slice, set, w);
+        return F_MUST_HIT;
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      /* verilator unroll_disable */
+      if (way_reserved[slice][set][w] && way_line[slice][set][w] == line) begin
+        return F_MUST_MISS | F_NO_RETRY;
+      end
+    end
+    victim = ways_victim(slice, set);
+    if (victim >= 0) begin
+      way_valid[slice][set][victim] = 1'b0;
+      way_reserved[slice][set][victim] = 1'b1;
+      way_line[slice][set][victim] = line;
+      ways_touch(slice, set, victim);
+    end
+    return F_MUST_MISS | F_NO_RETRY;
+  endfunction
+
+  // Once the cluster is quiet, every reserved way holds its line.
+  function automatic void ways_installed();
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int set = 0; set < 64; set++) begin
+        /* verilator unroll_disable */
+        for (int w = 0; w < WAYS; w++) begin
+          if (way_reserved[s][set][w]) begin
+            way_reserved[s][set][w] = 1'b0;
+            way_valid[s][set][w] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ways_release(logic [HANDLE_W-1:0] handle);
+    logic [LINE_W-1:0] line;
+    int slice;
+    int set;
+    slice = int'(handle_slice(handle));
+    for (int l = 0; l < 8; l++) begin
+      /* verilator unroll_disable */
+      line = {handle, 3'(l)};
+      set = line_set(line);
+      for (int w = 0; w < WAYS; w++) begin
+        if (way_valid[slice][set][w] && way_line[slice][set][w] == line) begin
+          way_valid[slice][set][w] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Loads one word of every line of a handle, each with the flags that the model expects.
+  function automatic void load_expected(int engine, logic [HANDLE_W-1:0] handle, int word);
+    for (int l = 0; l < 8; l++) begin
+      /* verilator unroll_disable */
+      void'(push_access(engine, ENGINE_LOAD, handle, 7'(16 * l + word), '0, '0, ways_load({handle, 3'(l)})));
+    end
+  endfunction
+
+  // REPLACEMENT ORDER
+  // From an empty cache, one engine a slice walks every set through fills, hits, prefetches of
+  // present lines, evictions and releases, one access a set between quiet points, and each load
+  // must hit or miss as the replacement rule says. Prefetches that find their lines present and
+  // releases leave the pseudo-LRU bits alone, and a released line is gone.
+  task automatic replacement_order();
+    logic [HANDLE_W-1:0] handles [SLICES][5];
+
+    ways_clear();
+    for (int key = 0; key < 8; key++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < SLICES; s++) begin
+        for (int j = 0; j < 5; j++) begin
+          handles[s][j] = pick_handle(s, key, 120 + j);
+        end
+      end
+
+      // four handles fill the eight sets of the key, way by way
+      for (int j = 0; j < 4; j++) begin
+        /* verilator unroll_disable */
+        for (int s = 0; s < SLICES; s++) begin
+          /* verilator unroll_disable */
+          load_expected(s, handles[s][j], j);
+        end
+        wait_quiet("replacement fill");
+        ways_installed();
+      end
+
+      // a hit on a different way in each set, so that the sets' pseudo-LRU bits differ
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++) begin
+          /* verilator unroll_disable */
+          void'(push_access(s, ENGINE_LOAD, handles[s][(l + key) % 4], 7'(16 * l + 4), '0, '0,
+                            ways_load({handles[s][(l + key) % 4], 3'(l)})));
+        end
+      end
+      wait_quiet("replacement hits");
+
+      // prefetches of present lines are dropped and change nothing
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        push_dispatch(handles[s][(key + 1) % 4], 512);
+      end
+      wait_quiet("replacement prefetch");
+
+      // a fifth handle evicts a line of every set, and every line is then probed
+      for (int round = 0; round < 6; round++) begin
+        /* verilator unroll_disable */
+        for (int s = 0; s < SLICES; s++) begin
+          /* verilator unroll_disable */
+          for (int l = 0; l < 8; l++) begin
+            /* verilator unroll_disable */
+            void'(push_access(s, ENGINE_LOAD, handles[s][(round * 3 + l) % 5], 7'(16 * l + 5 + round), '0, '0,
+                              ways_load({handles[s][(round * 3 + l) % 5], 3'(l)})));
+          end
+        end
+        wait_quiet("replacement probe");
+        ways_installed();
+      end
+
+      // releases of two handles, and the released lines are gone
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 2; j++) begin
+          void'(push_access(s, ENGINE_RELEASE, handles[s][(key + j) % 5], '0, '0, '0, F_MUST_HIT | F_NEW_PACKET));
+          ways_release(handles[s][(key + j) % 5]);
+        end
+      end
+      wait_quiet("replacement release");
+      for (int round = 0; round < 5; round++) begin
+        /* verilator unroll_disable */
+        for (int s = 0; s < SLICES; s++) begin
+          /* verilator unroll_disable */
+          load_expected(s, handles[s][(key + round) % 5], 11 + round);
+        end
+        wait_quiet("replacement after release");
+        ways_installed();
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 5; j++) begin
+          void'(push_access(s, ENGINE_RELEASE, handles[s][j], '0, '0, '0, F_MUST_HIT));
+          ways_release(handles[s][j]);
+        end
+      end
+      wait_quiet("replacement cleanup");
+    end
+  endtask
+
+  // STORE BUFFERED ACROSS AN INSTALL
+  // A store waits in the store buffer while two engines keep its bank busy with loads of the same
+  // quarter, and a fill installs into another way of the set meanwhile. The install frees only
+  // rows of its own way, so the stored bytes stay, in every bank of every slice.
+  task automatic install_past_buffered_store();
+    logic [HANDLE_W-1:0] handles [5];
+    logic [HANDLE_W-1:0] target;
+    int quarter;
+    int stream_a;
+    int stream_b;
+    int id;
+
+    read_latency_min = 40;
+    read_latency_max = 40;
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      stream_a = (s + 1) % 4;
+      stream_b = stream_a + 4;
+      for (int bank = 0; bank < 4; bank++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 5; j++) begin
+          handles[j] = pick_handle(s, bank, 140 + j);
+        end
+
+        // four lines fill ways 0 to 3 of set {bank, 2}, and way 0 is released
+        for (int j = 0; j < 4; j++) begin
+          /* verilator unroll_disable */
+          void'(push_access(s, ENGINE_LOAD, handles[j], 7'(16 * 2 + j), '0, '0));
+        end
+        wait_quiet("buffered store setup");
+        void'(push_access(s, ENGINE_RELEASE, handles[0], '0, '0, '0, F_MUST_HIT));
+        wait_quiet("buffered store setup");
+
+        // way 1 has its quarter bank - 1 in the bank, way 3 its quarter bank + 1
+        target = (bank % 2 == 1) ? handles[1] : handles[3];
+        quarter = (bank % 2 == 1) ? bank - 1 : (bank + 1) % 4;
+        for (int e = stream_a; e < ENGINES; e += 4) begin
+          /* verilator unroll_disable */
+          stream_lines[e].delete();
+          stream_lines[e].push_back({target, 3'd2});
+          stream_store_every[e] = 0;
+          stream_quarter[e] = quarter;
+          generator[e] = GEN_STREAM;
+        end
+        wait_cycles(12);
+
+        // a miss that takes way 0, then the store, long before the fill comes back
+        void'(push_access(s, ENGINE_LOAD, handles[4], 7'(16 * 2 + 1), '0, '0, F_MUST_MISS | F_NO_RETRY));
+        id = push_access(s, ENGINE_STORE, target, 7'(16 * 2 + 4 * quarter + bank), 4'hF, random_word(), F_MUST_HIT);
+        wait_access(id);
+        wait_cycles(120);
+        generator[stream_a] = GEN_NONE;
+        generator[stream_b] = GEN_NONE;
+        wait_quiet("buffered store across an install");
+        read_line(s, target, 2, F_MUST_HIT);
+        read_line(s, handles[4], 2, F_MUST_HIT);
+        wait_quiet("buffered store read back");
+        for (int j = 1; j < 5; j++) begin
+          /* verilator unroll_disable */
+          void'(push_access(s, ENGINE_RELEASE, handles[j], '0, '0, '0));
+        end
+        wait_quiet("buffered store cleanup");
+      end
+    end
+    read_latency_min = 2;
+    read_latency_max = 2;
+  endtask
+
+  // WRITEBACKS ON THEIR WAY
+  // From an empty cache with no write credit, eight dirty victims of one set fill each slice's
+  // writeback tracking. A load of any of them must miss and start no fill until its writeback has
+  // been accepted: the packet-buffer model flags a read of a line whose stores it has not received.
+  task automatic tracked_writebacks();
+    logic [HANDLE_W-1:0] handles [SLICES][12];
+
+    write_credit_hold = 1'b1;
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(8);
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 12; j++) begin
+        handles[s][j] = pick_handle(s, 5, 130 + j);
+      end
+    end
+
+    // Three groups of four lines pass through set {5, 6}, and each later group evicts the dirty
+    // lines of the one before.
+    for (int group = 0; group < 3; group++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 4; j++) begin
+          void'(push_access(s, ENGINE_LOAD, handles[s][4 * group + j], 7'(16 * 6 + j), '0, '0));
+        end
+      end
+      wait_quiet("tracked writeback setup");
+      if (group < 2) begin
+        for (int s = 0; s < SLICES; s++) begin
+          /* verilator unroll_disable */
+          for (int j = 0; j < 4; j++) begin
+            void'(push_access(s, ENGINE_STORE, handles[s][4 * group + j], 7'(16 * 6 + 4 + j), 4'hF, random_word(),
+                              F_MUST_HIT));
+          end
+        end
+        wait_quiet("tracked writeback setup");
+      end
+    end
+
+    // every victim misses and allocates nothing while its writeback waits
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 8; j++) begin
+        void'(push_access(s, ENGINE_LOAD, handles[s][j], 7'(16 * 6 + 9), '0, '0, F_MUST_MISS | F_NO_RETRY));
+      end
+    end
+    wait_engines_idle("loads of tracked lines");
+    wait_cycles(100);
+    write_credit_hold = 1'b0;
+    wait_quiet("tracked writebacks");
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 12; j++) begin
+        void'(push_access(s, ENGINE_RELEASE, handles[s][j], '0, '0, '0));
+      end
+    end
+    wait_quiet("tracked writeback cleanup");
+  endtask
+
   // EVICTION AGAINST HELD WRITE CREDITS
   task automatic test_evict_reload();
     logic [HANDLE_W-1:0] handles [12];
@@ -658,9 +1008,15 @@
     int engine_b;
     int victims;
 
-    write_credit_hold = 1'b1;
     miss_bound = 8000;
     initial_reset();
+    replacement_order();
+    tracked_writebacks();
+
+    // The evictions start from an empty cache that has no write credit.
+    write_credit_hold = 1'b1;
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(8);
     for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */
       engine_a = s;
