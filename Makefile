@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 -include flow/flow.mk
 
-.PHONY: help lint model bench mutants early early-slice early-top test ci signoff clean
+.PHONY: help lint model bench mutants early early-slice early-top test ci signoff clean pictures
 
 help:
 	@echo "make test        CI set: bench, slice placement, early sign-off of both levels, floorplan check"
@@ -53,3 +53,16 @@ ci: test
 
 clean:
 	rm -rf $(BUILD)/*
+
+# LAYOUT PICTURES
+# The committed pictures in runs/pictures come from this target.
+PICTURE_LEVELS ?= phc_slice phc_top
+
+pictures:
+	mkdir -p $(BUILD)/pictures runs/pictures
+	for level in $(PICTURE_LEVELS); do \
+	  PICTURE_ODB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes \
+	    openroad -no_splash -exit flow/scripts/dump_outlines.tcl > $(BUILD)/pictures/$$level.log; \
+	  PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes PICTURE_PNG=runs/pictures/$${level}_placed.png \
+	    $${PYTHON_EXE:-python3} flow/scripts/layout_picture.py; \
+	done

@@ -216,13 +216,13 @@ are driven by a BUFx4_ASAP7_75t_R and outputs drive 5 fF.
      -
      - 1 in ``capture`` and ``shift``, makes the reset pins drive the flops directly
    * - ``scan_in``
-     - 20
+     - 24
      - in
      - chain
      - 40%
      - Scan chain inputs, one a chain
    * - ``scan_out``
-     - 20
+     - 24
      - out
      - chain
      - 40%

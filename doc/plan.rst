@@ -331,8 +331,10 @@ store buffer drains one row into each free cycle. A row that the store in S3
 is merging into does not drain in that cycle, and neither does a row that a
 victim or release read is retiring.
 
-Replacement uses a tree pseudo-LRU of three bits a set. It is updated by
-every load or store that hits (also a store that then finds no row) and by
+Replacement uses a tree pseudo-LRU of three bits a set. The root bit chooses
+between the pair of ways 0 and 1 and the pair of ways 2 and 3, and one bit
+under it chooses within each pair. All three bits are 0 after reset, which
+points at way 0. The bits are updated by every load or store that hits (also a store that then finds no row) and by
 the allocation of a miss, and it then points away from the way just used. An
 install does not update it. A miss takes the lowest-numbered invalid way that
 no pending fill has reserved, else the pseudo-LRU way if it is not reserved,
@@ -501,19 +503,18 @@ stage of a synchronizer, and hold at most about 1,600 flops. Clock gates are
 
 - A slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all in
   ``clk``. At 1,600 flops a chain it can hold 6,400 flops.
-- The top has ``TOP_CHAINS`` = 20 chains. Chains 0 to 15 carry the slice
-  chains, slice s chain c on top chain 4s + c. Chain 19 holds the top's
-  ``reg_clk`` flops (about 55). Chains 16 to 18 hold the top's own ``clk``
-  flops, and the rest of those go ahead of the slice segments on chains 0 to
-  15.
+- The top has ``TOP_CHAINS`` = 24 chains. Chains 0 to 15 carry the slice
+  chains, slice s chain c on top chain 4s + c. Chain 23 holds the top's
+  ``reg_clk`` flops (about 55). Chains 16 to 22 hold the top's own ``clk``
+  flops, and the stitcher may put a few of them ahead of a slice segment as
+  long as that chain stays within 1,600 flops.
 
-Counted from the RTL before synthesis, the registers come to about 6,770 bits
-a slice (of which 2,560 are the five victim-buffer lines) and 7,630 at the top.
-That is about 1,690 a chain in a slice, and 34,600 ``clk`` flops over the 19
-``clk`` chains of the top, about 1,820 a chain. Both are above the target of
-about 1,600. With two victim-buffer lines a slice they would be about 1,310 and
-1,500. The first synthesis will show how many of these registers remain, and
-until then the scan target is at risk.
+The first synthesis (see the run table) leaves 6,152 scan flops a slice, which
+is 1,538 a slice chain, and about 7,280 ``clk`` flops at the top. Over the 23
+``clk`` chains of the top that is at most 1,600 a chain. With the 20 chains of
+the first port list the top could not reach 1,600, because 31,900 ``clk`` flops
+need at least 20 chains besides the ``reg_clk`` chain, so the port list was
+widened to 24.
 
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains after
 synthesis.

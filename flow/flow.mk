@@ -58,7 +58,7 @@ SETTINGS = $(DONT_USE) $(FLOW_HOME)
 
 SYNTH_INPUTS = $(FLOW_SCRIPTS)/synth.tcl
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_replace.tcl tapcell.tcl pins.tcl macros.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl after_global_place.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl after_global_place.tcl before_resize.tcl)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place
 .PHONY: floorplan-check slice-report top-report flow-clean

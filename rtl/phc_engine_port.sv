@@ -144,7 +144,7 @@ module phc_engine_port
     end
   end
 
-  assign req_ready = ready_q & rst_n;
+  assign req_ready = ready_q;
 
   // HOP STAGE
   entry_t hop_entry [2];
@@ -311,7 +311,7 @@ module phc_engine_port
     end
   end
 
-  assign rsp_valid = rsp_valid_q & rst_n;
+  assign rsp_valid = rsp_valid_q;
 
   // The crossbar gives zero data when no slice answers this engine, which covers
   // reserved operations and idle cycles.

@@ -15,6 +15,8 @@ package phc_pkg;
 
   // MISS-STATUS ENTRIES
   localparam int MSHR_ID_W = 5;
+  localparam int MSHR_DEFAULT = 8;          // set by trial synthesis, 8 to 24
+  localparam int MSHR_USED_W = $clog2(MSHR_DEFAULT);
 
   // ENGINE REQUEST AND RESPONSE
   localparam int REQ_W = 66;
@@ -25,7 +27,7 @@ package phc_pkg;
   localparam int BEAT_W = 256;
 
   // SCAN
-  localparam int TOP_CHAINS = 20;
+  localparam int TOP_CHAINS = 24;
   localparam int SLICE_CHAINS = 4;
 
   // request operations on the engine ports

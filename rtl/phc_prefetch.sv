@@ -109,9 +109,7 @@ module phc_prefetch
     end
   end
 
-  // The synchronized reset masks ready, so no descriptor is taken at the edge where
-  // the reset reaches the flops.
-  assign disp_ready = ready_q & rst_n;
+  assign disp_ready = ready_q;
 
   // PREFETCH OPERATION
   assign pf_valid = queued != '0;

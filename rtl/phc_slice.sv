@@ -2,7 +2,7 @@
 module phc_slice
   import phc_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 16
+  parameter int MSHR_ENTRIES = MSHR_DEFAULT
 ) (
   input  logic                 clk,
   input  logic                 rst_n,              // synchronized at the top

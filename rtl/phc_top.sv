@@ -394,6 +394,7 @@ module phc_top
   logic [SLICES-1:0]                 miss_ready;
   logic [SLICES-1:0][LINE_W-1:0]     miss_line;
   logic [SLICES-1:0][MSHR_ID_W-1:0]  miss_entry;
+  logic [SLICES-1:0][MSHR_ID_W-1:0]  miss_entry_used;
   logic [SLICES-1:0]                 fill_valid;
   logic [SLICES-1:0]                 fill_ready;
   logic [MSHR_ID_W-1:0]              fill_entry;
@@ -604,6 +605,12 @@ module phc_top
   assign scan_out[TOP_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
   // PACKET-BUFFER INTERFACE
+  // The slices drive the entry bits above their MSHR count as constants, so the
+  // interface carries only the bits in use and needs no registers for the rest.
+  for (genvar s = 0; s < SLICES; s++) begin : g_entry
+    assign miss_entry_used[s] = MSHR_ID_W'(miss_entry[s][MSHR_USED_W-1:0]);
+  end
+
   phc_pb_if u_pb_if (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -611,7 +618,7 @@ module phc_top
     .miss_valid     (miss_valid),
     .miss_ready     (miss_ready),
     .miss_line      (miss_line),
-    .miss_entry     (miss_entry),
+    .miss_entry     (miss_entry_used),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_entry     (fill_entry),

@@ -1181,8 +1181,10 @@
       for (int s = 0; s < SLICES; s++) begin
         /* verilator unroll_disable */
         read_handle(s + 4, handles[s][0], F_MUST_HIT);
+
+        // The second packet's prefetches may find every miss entry busy and be dropped.
         if (round == 2) begin
-          read_handle(s + 4, handles[s][1], F_MUST_HIT);
+          read_handle(s + 4, handles[s][1], 0);
         end
       end
       wait_quiet("re-dispatched data");

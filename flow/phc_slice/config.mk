@@ -25,7 +25,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline holds cells and SRAMs at 54% at 0.6:1, which gives about 170 x 102 um.
+# The outline holds cells and SRAMs at 54% at 0.6:1 (about 170 x 102 um for 3,500 um2 of cells).
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.6
 export CORE_MARGIN = 1.08
@@ -39,13 +39,11 @@ export MAX_ROUTING_LAYER = M6
 
 # KEEP-OUTS
 # SRAM_HALO is kept free of cells on every side. SRAM_PIN_ROOM is the strip in front of each
-# pin edge held at SRAM_PIN_DENSITY, which leaves about five hold buffers an SRAM input.
+# pin edge, held at SRAM_PIN_DENSITY in global placement. In front of a data SRAM that leaves
+# about 250 um2, against about 60 um2 for five hold buffers on each of its 138 inputs.
 export SRAM_HALO = 1.0
 export SRAM_PIN_ROOM = 5.0
 export SRAM_PIN_DENSITY = 40
-export MACRO_PLACE_HALO = 1.0 1.0
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
 export TAG_NORTH_GAP = 4.0
 export TAP_DISTANCE = 25
 
@@ -57,6 +55,7 @@ export SCAN_CHAIN_LIMIT = 1600
 export SCAN_BAND = 5
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/before_resize.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

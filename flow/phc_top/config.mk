@@ -47,24 +47,22 @@ export MAX_ROUTING_LAYER = M7
 export SRAM_HALO = 1.0
 export SRAM_PIN_ROOM = 5.0
 export SRAM_PIN_DENSITY = 40
-export MACRO_PLACE_HALO = 1.0 1.0
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
 export TAP_DISTANCE = 25
 
 # SCAN
-# Chains 0 to 15 run through the slices (four a slice) and 16 to 18 through top registers only,
-# all on clk, and chain 19 holds the reg_clk registers. Top registers fill up the slice chains,
-# so that every clk chain comes out near the same length. SCAN_BLOCK_CHAIN is the longest chain
-# of the slice's own run.
+# Chains 0 to 15 run through the slices (four a slice), 16 to 22 hold top registers only, all on
+# clk, and chain 23 holds the reg_clk registers. Top registers fill up the slice chains only where
+# that keeps every clk chain near the same length. SCAN_BLOCK_CHAIN is the longest chain of the
+# slice's own run.
 SLICE_SCAN_REPORT ?= $(PHC_ROOT)/build/phc_slice/reports/asap7/phc_slice/base/scan_chains.txt
-export SCAN_DOMAINS = clk 19 reg_clk 1
+export SCAN_DOMAINS = clk 23 reg_clk 1
 export SCAN_FIRST_CHAIN = 0
 export SCAN_BLOCK_CHAIN = $(shell awk '{ if ($$4 > longest) longest = $$4 } END { print longest }' $(SLICE_SCAN_REPORT))
 export SCAN_CHAIN_LIMIT = 1600
 export SCAN_BAND = 5
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/before_resize.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

@@ -259,7 +259,7 @@ verdict scan_flops [expr {![llength $plain] && [dict size $scan_flops]}] \
 # and inverters that repair put on a chain net are looked through.
 proc chain_successor {net chain} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

@@ -56,8 +56,9 @@ proc port_net {name} {
 }
 
 # PORT BUFFERS
-# Global placement has put a buffer on every port by now, so a chain starts behind the input
-# buffer of its scan_in port and ends at the input of the output buffer of its scan_out port.
+# Global placement has buffered the ports and may have added repair buffers by now, so a chain
+# starts behind the buffers of its scan_in port and ends at the input of the buffer string that
+# drives its scan_out port.
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -71,22 +72,33 @@ proc net_driver {net} {
   return ""
 }
 
-proc chain_start {chain} {
-  set net [port_net "scan_in\[$chain\]"]
-  while {[llength [$net getITerms]] == 1} {
-    set load [lindex [$net getITerms] 0]
-    if {![$load isInputSignal] || ![is_buffer [$load getInst]]} {
-      break
+proc sinks {net} {
+  set found [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
     }
-    set net [[[$load getInst] findITerm Y] getNet]
   }
-  return $net
+  return $found
 }
 
+proc chain_start {chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
+# The end of a chain is the input of the first buffer of the buffer string that drives the
+# scan_out port, or the port itself.
 proc chain_end {chain} {
   set end [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   set net [$end getNet]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+  while {$net ne "NULL" && [llength [sinks $net]] == 1} {
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       break
@@ -191,8 +203,9 @@ foreach {domain count} $::env(SCAN_DOMAINS) {
     set members [lrange $order $first [expr {$first + $share - 1}]]
     incr first $share
     set length [expr {$share + ($pin eq "" ? 0 : $::env(SCAN_BLOCK_CHAIN))}]
+    # A chain over the limit is stitched all the same and left to the floorplan check to fail.
     if {$length > $::env(SCAN_CHAIN_LIMIT)} {
-      utl::error FLW 933 "scan_stitch: chain $chain needs $length flops, over $::env(SCAN_CHAIN_LIMIT)"
+      utl::warn FLW 933 "scan_stitch: chain $chain holds $length flops, over $::env(SCAN_CHAIN_LIMIT)"
     }
 
     # A synchronizer's first stage is moved off the end of its piece.
