@@ -9,8 +9,9 @@ faults that can be shown with a failing case. Every finding below has been
 fixed in the plan, and the specification and the interfaces note follow the
 fixed plan.
 
-The testbench runs are named by their plusarg. None of the tests or runs in
-the last column exists yet, so the whole column is planned coverage.
+The testbench runs are named by their plusarg. The status column gives the
+result of the runs recorded in the run table (run 00 for the bench, run 02 for
+the floorplan check), or says what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ the last column exists yet, so the whole column is planned coverage.
        Dirty-victim and release reads use their own operation's S2 slot.
      - ``+test=workload`` (dispatches into a saturating hit phase), the fill
        buffer's install-bound assertion, the pipeline model check
-     - planned
+     - passes; the install bound holds in every run; pipeline model passes
    * - R2
      - The 64x256 staging SRAM has one port. A line written into it and read
        out is four cycles, so ``pb_read_cycles_per_line`` and
@@ -44,7 +45,7 @@ the last column exists yet, so the whole column is planned coverage.
        SRAM holds only beats that wait.
      - ``+test=workload``, both figures, also with fill-ready and credit
        stalls
-     - planned
+     - passes at 2.000 and 2.000; fill-ready stalls cannot be driven, because no slice holds ``fill_ready`` low
    * - R3
      - A registered ready reaches the arbiter a cycle late, and up to four
        stores are between X and S3. Five back-to-back stores to different rows
@@ -55,7 +56,7 @@ the last column exists yet, so the whole column is planned coverage.
      - ``+test=store_burst``: the burst, each word read back against the
        model, and an assertion that no store leaves S3 without a row or a
        status 1
-     - planned
+     - passes
    * - R4
      - Only lookups read through the store buffer and S3. A store followed at
        once by a release writes back the old row, and the buffered row later
@@ -66,7 +67,7 @@ the last column exists yet, so the whole column is planned coverage.
      - ``+test=store_release``: store then release back to back, and again
        with another engine holding the bank, then refill the set, read it and
        check ``pb_wr_data``
-     - planned
+     - passes
    * - R5
      - The interface checked only the writeback staging. A dirty victim still
        in the slice's victim buffer (write credits slow) is missed again, read
@@ -78,7 +79,7 @@ the last column exists yet, so the whole column is planned coverage.
      - ``+test=evict_reload``: withhold ``pb_wr_credit``, evict a dirty line
        through a set conflict, reload it and check the data. The victim buffer
        is a state of the message model check.
-     - planned
+     - passes; message model passes
    * - R6
      - Eight release operations of a packet with eight dirty lines arrive in
        eight cycles, faster than the writeback bus drains, and a full victim
@@ -91,7 +92,7 @@ the last column exists yet, so the whole column is planned coverage.
      - ``+test=release_dirty``: release eight dirty lines with write credits
        withheld, dispatch the handle again at once, check the packet-buffer
        contents and the prefetched data
-     - planned
+     - passes
    * - R7
      - With the packet buffer not reset by ``rst_n``, zeroed credit counters
        lose the unspent credits for good, and a short reset lets read data of
@@ -102,7 +103,7 @@ the last column exists yet, so the whole column is planned coverage.
        testbench's packet buffer follows it.
      - ``+test=core_reset``: a core reset alone with reads outstanding and a
        write burst split across it, then a miss in the first cycle after it
-     - planned
+     - passes
    * - R8
      - A core reset just after the core side acknowledged a read clears the
        read data while ``reg_ack`` is still on its way to the pin.
@@ -112,7 +113,7 @@ the last column exists yet, so the whole column is planned coverage.
        register has no reset and holds until the next access.
      - ``+test=reg_reset`` and ``+test=reg_core_reset``: register accesses
        with each reset placed before, at and after the acknowledge
-     - planned
+     - passes
    * - R9
      - Every fakeram input needs about 50 ps of hold, so several hundred
        endpoints a slice end near zero slack after A0's repair. B0's extra
@@ -124,7 +125,7 @@ the last column exists yet, so the whole column is planned coverage.
        limits are locked when the change starts.
      - Timing with the B0 figures on the first routed A0 database of each
        level
-     - planned
+     - open: no routed database yet
    * - R10
      - Sign-off holds port registers within 5% of the period (58.8 ps) of
        their mean on ASAP7, so two groups 90 ps apart meet the 100 ps budget
@@ -133,7 +134,7 @@ the last column exists yet, so the whole column is planned coverage.
      - Every port register within 50 ps of the port-register mean at each
        corner, and 100 ps overall.
      - The project's skew script and sign-off's clocks item at SS and FF
-     - planned
+     - open: no clock tree yet
    * - R11
      - With two upright data SRAMs side by side at each end of the slice, the
        outer one's pins face the inner one's back.
@@ -142,7 +143,7 @@ the last column exists yet, so the whole column is planned coverage.
        end facing inward and the middle two back to back facing outward.
      - The floorplan check script in CI (macro orientation and pin-edge
        clearance)
-     - planned
+     - passes on both placed levels; seen to fail on a flipped SRAM
 
 Found while writing the specification
 -------------------------------------
@@ -151,7 +152,8 @@ Working the resets, the register handshake and the store buffer through cycle
 by cycle, counting the RTL's registers against the scan chains, and the
 message model of the model check showed six more faults. Each is closed by a
 rule in the specification or the interfaces note. These rules add to the reviewed plan and have not yet had the
-same review, and their coverage is planned like the rest.
+same review. Each named run passes (run 00), except where the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +204,14 @@ same review, and their coverage is planned like the rest.
      - ``+test=store_burst``, with loads to the same bank running beside the
        burst
    * - N5
-     - The top's own ``clk`` registers come to about 7,630 bits before
-       synthesis, and the three top chains left beside the 16 slice chains
-       hold 4,800 at 1,600 a chain. With five victim-buffer lines a slice, the
-       slices alone need about 1,690 a chain.
+     - The top's own ``clk`` registers come to about 7,300 scan flops after
+       synthesis, and the slices hold 6,152 each. Three top chains beside the
+       16 slice chains cannot hold them at 1,600 a chain.
      - medium
-     - The rest of the top's ``clk`` flops go ahead of the slice segments on
-       chains 0 to 15. This fits only if synthesis removes registers or the
-       victim buffer goes back to two lines, so the fault is still open.
-     - The floorplan check script in CI (chains) and the scan shift
-       simulation
+     - The top has 24 chains: 16 through the slices, 7 of top ``clk`` flops
+       and one of ``reg_clk`` flops, which is at most 1,600 a chain.
+     - The floorplan check script in CI (chains); the scan shift simulation
+       is not written yet
    * - N6
      - A prefetch of the previous dispatch of a handle still waits in the
        prefetcher when the engine releases the handle. Granted after the

@@ -7,6 +7,27 @@ synth = "build/phc_slice/results/asap7/phc_slice/base/1_synth.v"
 odb = "build/phc_slice/results/asap7/phc_slice/base/6_final.odb"
 gds = "build/phc_slice/results/asap7/phc_slice/base/6_final.gds"
 
+# MODES
+# One SDC serves every mode; it reads SIGNOFF_MODE and sets the case analysis and periods.
+[[mode]]
+name = "func"
+sdc = ["flow/phc_slice/phc_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/phc_slice/phc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/phc_slice/phc_slice.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]

@@ -7,6 +7,27 @@ synth = "build/phc_top/results/asap7/phc_top/base/1_synth.v"
 odb = "build/phc_top/results/asap7/phc_top/base/6_final.odb"
 gds = "build/phc_top/results/asap7/phc_top/base/6_final.gds"
 
+# MODES
+# One SDC serves every mode; it reads SIGNOFF_MODE and sets the case analysis and periods.
+[[mode]]
+name = "func"
+sdc = ["flow/phc_top/phc_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/phc_top/phc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/phc_top/phc_top.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after global placement"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv"]
