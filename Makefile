@@ -34,7 +34,7 @@ bench:
 	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
 
 mutants:
-	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants_top
+	$(SIGNOFF) run signoff/phc_top.toml --only mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants_top
 
 # EARLY SIGN-OFF
 early-slice: slice-place

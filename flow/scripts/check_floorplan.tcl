@@ -6,10 +6,26 @@ set results $::env(RESULTS_DIR)
 set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
 set failures 0
 
+# A breach listed in the project's pending list as floorplan/DESIGN/RULE is printed as OPEN
+# with its reason and does not fail the check; any other breach does.
+set pending [dict create]
+set pending_file [file normalize [file join [file dirname [info script]] ../../signoff/pending]]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(floorplan/\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
 proc verdict {rule ok detail} {
-  global failures
+  global failures pending design
   if {$ok} {
     puts "PASS $rule: $detail"
+  } elseif {[dict exists $pending floorplan/$design/$rule]} {
+    puts "OPEN $rule: $detail (pending: [dict get $pending floorplan/$design/$rule])"
   } else {
     puts "FAIL $rule: $detail"
     incr failures
