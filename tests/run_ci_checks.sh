@@ -30,7 +30,7 @@ signoff_step() {
   shift
   "$@" 2>&1 | tee "$log.signoff"
   local verdict
-  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log.signoff" | tail -n 1)
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log.signoff" | tail -n 1 | cut -d' ' -f1-2)
   [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF PARTIAL" || $verdict == "SIGNOFF OPEN" ]]
 }
 
