@@ -31,16 +31,20 @@ model:
 
 # FUNCTION
 bench:
+	rm -rf $(BUILD)/signoff/bench_top
 	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
 
 mutants:
+	rm -rf $(BUILD)/signoff/mutants_top
 	$(SIGNOFF) run signoff/phc_top.toml --only mutants -j $(NUM_CORES) --out $(BUILD)/signoff/mutants_top
 
 # EARLY SIGN-OFF
 early-slice: slice-place
+	rm -rf $(BUILD)/signoff/early_slice
 	$(SIGNOFF) run signoff/phc_slice.toml --early $(SLICE_PLACED_ODB) -j $(NUM_CORES) --out $(BUILD)/signoff/early_slice
 
 early-top: top-synth
+	rm -rf $(BUILD)/signoff/early_top
 	$(SIGNOFF) run signoff/phc_top.toml --early $(TOP_SYNTH_NETLIST) -j $(NUM_CORES) --out $(BUILD)/signoff/early_top
 
 early: early-slice early-top

@@ -187,9 +187,10 @@ Scan
      - 20, 20
      - Chains 0 to 18 in ``clk``, chain 19 in ``reg_clk``
 
-Every flop is scanned. A chain holds at most about 1,600 flops, never mixes
-clock domains and never ends on the first stage of a synchronizer. Chains 0 to
-15 pass through the slice chains and also carry part of the top's ``clk``
+Every flop is scanned. A chain never mixes clock domains and never ends on the
+first stage of a synchronizer. The top has 24 chains: chains 0 to 15 pass
+through the slice chains (1,636 flops each, over the plan's about 1,600),
+chains 16 to 22 hold the top's ``clk`` flops and chain 23 its ``reg_clk``
 flops. Shift runs at 100 MHz, and every scan port
 has 40% of the 10 ns period outside the block. The positions of the test pins
 are set by the pin placement of the first floorplan and are not fixed yet.
@@ -200,5 +201,3 @@ Not yet delivered
 - All hand-off views of both levels and both revisions.
 - The clock insertion delay and skew, the timing, IR and DRC figures, and the
   sign-off results. No flow run has reached routing.
-- The final ``MSHR_ENTRIES``, which trial synthesis sets between 8 and 24 (16
-  for now). It does not change any port.

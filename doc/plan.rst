@@ -368,7 +368,7 @@ slot for the drain.
 Miss-status entries
 ~~~~~~~~~~~~~~~~~~~
 
-There are ``MSHR_ENTRIES`` miss-status entries (16 planned, 8 to 24 allowed),
+There are ``MSHR_ENTRIES`` miss-status entries (8, set by trial synthesis),
 each with a line address, a reserved way and a drop mark. A load, store or
 prefetch that misses the tags and matches no entry takes the lowest free
 entry and reserves its victim way. The entry's miss request carries the entry
@@ -815,8 +815,12 @@ lines each) in flight in each slice. It is allowed from 8 to 24, and the value
 is set after trial synthesis to the one that brings a slice nearest 24,000
 cells. It is the module default, because a hardened block is instantiated
 without parameter overrides. The outstanding misses of a slice equal
-``MSHR_ENTRIES``. The trial synthesis has not been run, so the value stays at
-16 for now.
+``MSHR_ENTRIES``. The trial synthesis gave 25,905, 26,871 and 28,204 cells at
+8, 16 and 24 entries (run 01, on an RTL with a smaller victim buffer), so the
+value is 8, which is ``MSHR_DEFAULT`` in the package. With the five-line victim
+buffer the slice has 30,862 cells at 8 entries (run 02), still the nearest.
+The top carries only the entry bits in use, because the slice drives the rest
+as constants. Eight entries still meet the three throughput goals.
 
 Throughput
 ~~~~~~~~~~

@@ -22,15 +22,15 @@ routing. Area is standard-cell area without taps and fill.
      - area
    * - `00 <run00_function.rst>`_
      - top (function)
-     - 9ef1285, ce516c7
+     - 9ef1285, ce516c7, bd666c8
      - bench, coverage, mutants
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `01 <run01_first_placement.rst>`_
      - phc_slice
      - working tree before 6f336a7
@@ -53,4 +53,25 @@ routing. Area is standard-cell area without taps and fill.
      - not run
      - 40,101
      - 5,738 um2
-RUN02_ROWS
+   * - `02 <run02_placement_mshr8.rst>`_
+     - phc_slice
+     - bd666c8
+     - detailed placement
+     - +69.7 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,932
+     - 4,899 um2
+   * - `02 <run02_placement_mshr8.rst>`_
+     - phc_top
+     - bd666c8
+     - detailed placement
+     - +72.1 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,667
+     - 6,154 um2
