@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 -include flow/flow.mk
 
-.PHONY: help lint model bench mutants early early-slice early-top test ci signoff clean pictures
+.PHONY: help lint model bench bench-slice mutants early early-slice early-top test ci signoff clean pictures
 
 help:
 	@echo "make test        CI set: bench, slice placement, early sign-off of both levels, floorplan check"
@@ -33,6 +33,10 @@ model:
 bench:
 	rm -rf $(BUILD)/signoff/bench_top
 	$(SIGNOFF) run signoff/phc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
+
+bench-slice:
+	rm -rf $(BUILD)/signoff/bench_slice
+	$(SIGNOFF) run signoff/phc_slice.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/bench_slice
 
 mutants:
 	rm -rf $(BUILD)/signoff/mutants_top

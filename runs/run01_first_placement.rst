@@ -1,7 +1,7 @@
 Run 01: first placement of both levels
 ======================================
 
-The RTL of 00:06 UTC on the first day (MSHR_ENTRIES 16, 20 top scan chains) was taken through
+The working tree before commit 6f336a7 (MSHR_ENTRIES 16, 20 top scan chains) was taken through
 synthesis, floorplan, power grid, scan replacement and stitching, and placement at both levels,
 with ``make slice-place slice-views top-place NUM_CORES=8``. Timing is the placed timing of
 ``flow/scripts/report_placed.tcl`` at the slow corner with ideal clocks, placement parasitics,

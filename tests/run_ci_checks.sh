@@ -38,6 +38,7 @@ NUM_CORES=${NUM_CORES:-8}
 export NUM_CORES
 
 run_step bench signoff_step build/ci/bench make --no-print-directory bench
+run_step bench_slice signoff_step build/ci/bench_slice make --no-print-directory bench-slice
 run_step mutants signoff_step build/ci/mutants make --no-print-directory mutants
 run_step slice_place make --no-print-directory slice-place
 run_step early_slice signoff_step build/ci/early_slice make --no-print-directory early-slice

@@ -90,7 +90,8 @@ Every tool below is taken from the machine image; `.ci/run` checks that each is 
 
     make test              # the CI set (what .ci/run calls): prints "ci: N passed, N failed"
     make lint              # Verilator lint of the whole RTL
-    make bench             # signoff: lock, design and bench
+    make bench             # signoff: lock, design and bench of the top
+    make bench-slice       # the same for the slice, tested where it stands in the top
     make mutants           # signoff: mutants (also in make test)
     make slice-place       # phc_slice through placement, under build/phc_slice
     make slice-views       # the slice's abstract LEF and Liberty from its placed database
