@@ -27,6 +27,7 @@ lint:
 
 # MODEL CHECK
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/run_models.sh
 
 # FUNCTION
