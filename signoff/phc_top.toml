@@ -27,6 +27,12 @@ sdc = ["flow/phc_top/phc_top.sdc"]
 name = "shift"
 sdc = ["flow/phc_top/phc_top.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is the byte address of 32-bit registers, and the interface has its bits [1:0] ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
