@@ -143,3 +143,14 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - not finished (23,126 and 3,873 after the first two iterations)
      - 67,841 instances with taps (detailed routing)
      - not recorded
+   * - `06 <run06_top_signoff.rst>`_
+     - phc_top
+     - 9f351e4
+     - GDS; whole sign-off run (extracted)
+     - -217.2 ps (func, SS)
+     - -4.48 ns
+     - -30.8 ps (SS), -36.4 ps (TT), -45.6 ps (FF)
+     - 0 (run 05)
+     - 1 (M6 short at a slice edge)
+     - 58,174 standard cells at the top
+     - 92,271 um2 with slices and SRAMs (55%)

@@ -38,12 +38,18 @@ Detailed routing took 3 h 07 min on twelve threads (26.3 GB at its peak). Its vi
 Sign-off run
 ------------
 
-``signoff run signoff/phc_top.toml -j 8 --record``: every check ran in every mode. The run is
-**not** signed off. The checks below passed on the design; each of them failed only on its own
-pending row, which had been written before the top was routed and is now removed: antenna (the kit
-has no antenna rules), equiv, crossings, placement, grid, parasitics, power, corners, lvs,
-exceptions, constrained, sdc and rtl. lock, design, bench, size, coverage and mutants passed. What
-stays open, with its figure:
+``signoff run signoff/phc_top.toml -j 8 --record`` (1 h 50 min) ended ``SIGNOFF FAIL phc_top
+(not signed off): 7 passed; failed: equiv, rtl, crossings, placement, grid, antenna, power, drc,
+lvs, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, structure, macros,
+routing, ir, slack, clocks, electrical, levels``. Every check ran in every mode. lock, design,
+bench, size, coverage, mutants and goals passed. Each check of the "failed" list failed only on
+its own pending row, written before the top was routed, which sign-off rejects once nothing fails
+under it; those rows are removed, so these checks pass on the design: equiv, rtl, crossings,
+placement, grid, power, drc (350 sampled windows of the die's 1,749; 138,832 markers in 16 rules
+that stock blocks break too are not judged), lvs (no device extraction in the kit), corners,
+parasitics, sdc, constrained, exceptions and record (18 figures written to ``runs/signoff.csv``);
+antenna is not applicable. A run of ``--only structure,antenna,placement`` after the changes
+passed structure and placement. What stays open, with its figure:
 
 - ``slack``: setup -217.2 ps in func at SS on 82 of 17,155 endpoints (4.48 ns in all). The worst
   path starts at ``u_slice2/rsp_valid`` (clock at the slice pin 496 ps, clock to output 321 ps),
@@ -74,13 +80,20 @@ stays open, with its figure:
   so the slices see reset released before it has acted. The runs from the starts that leave the
   synchronizer low pass. The assertion's guard is the RTL change that this calls for.
 - ``structure``: ``reg_addr[0]`` and ``reg_addr[1]`` are unread. The interface has them ignored (a
-  byte address of 32-bit registers), so they are now listed under ``[[allow]]`` with that reason.
-- ``drc``: see below.
+  byte address of 32-bit registers), so they are now listed under ``[[allow]]`` with that reason,
+  and structure passes (the ``--only`` run above).
+- ``levels``: the slice's run is not PASS.
 
 Own checks on the routed top
 ----------------------------
 
-Scan shift simulation: 24 of 24 chains pass (the slices' chains stitched through the top,
+Flat timing (``make flat-timing``, both levels' final netlists with the sign-off SPEF): setup
+-326.8 ps at the slow corner (TNS -24.8 ns), +117.0 ps at the fast; hold -41.6 ps slow and
+-62.3 ps fast (TNS -6.05 ns), the worst of both across the slice pins. Port-register skew across
+levels (``make port-skew``): insertion up to 842.2 ps at the slow corner and 663.6 ps at the
+typical against 595 ps; skew 323.8 ps slow (518.5 to 842.2 ps), 246.4 ps typical and 205.7 ps
+fast against 100 ps; 6,945 of 9,343 port registers more than 50 ps from their mean at the slow
+corner. Scan shift simulation: 24 of 24 chains pass (the slices' chains stitched through the top,
 1,067 or 1,068 flops in each ``clk`` chain, 54 in the ``reg_clk`` chain). Four-state reset: the
 gate netlists of the top and the slice pass (3,804 samples, none unknown). Hold-buffer area 6.44%,
 SLVT 1.07% and channel width 9.49 um pass. The floorplan check passes at both levels.
@@ -123,5 +136,5 @@ What limits the top
 - The top's grid is fed only over its M7 pins: it needs more straps or pins to meet 1.5%.
 - The top must read the routed slice's abstract before routing.
 
-What was not run: the drc check's end (see the pending row), and a second whole sign-off run of
-the top with the pending rows rewritten.
+What was not run: a second whole sign-off run of the top with the pending rows rewritten, and the
+B0 count of the top (``make b0-fit`` was still running when this was written).

@@ -18,14 +18,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The slice is routed, has a GDS and has had a whole run of the sign-off command (run 05): 23 checks
-pass, `slack`, `clocks` and `electrical` are open, and `ir` now passes. The top is placed, has its
-clock tree and is globally routed without overflow; its detailed routing was still running when
-this was written, so it has no GDS and no sign-off run yet. The design is **not signed off**.
-Every open item stands in [signoff/pending](signoff/pending) with its figure. The figures below
-come from the RTL of commit 9f351e4 and the flow of commit ed108bb, in the runs named in
-[runs/index.rst](runs/index.rst). Every figure through an SRAM rests on its typical-only view, so
-it is an estimate.
+Both levels are routed and have a GDS, and each has had a whole run of the sign-off command: the
+slice in run 05 (23 checks pass; `slack`, `clocks` and `electrical` open) and the top in run 06
+(22 checks pass; `slack`, `clocks`, `electrical`, `ir`, `macros`, `routing`, `gatesim` and
+`levels` open). The design is **not signed off**. Every open item stands in
+[signoff/pending](signoff/pending) with its figure. The figures below come from the RTL of commit
+9f351e4 and the flow of commit ed108bb, in the runs named in [runs/index.rst](runs/index.rst).
+Every figure through an SRAM rests on its typical-only view, so it is an estimate.
+
+![Routed top: the four slices with the spine between them, the engine strips along the north and south edges, the packet-buffer column and its two staging SRAMs at the east end](runs/pictures/phc_top_routed.png)
 
 **RTL freeze.** The RTL is frozen at commit 9f351e4. A later RTL change needs a reason from a
 report, a review or a failing test.
@@ -33,27 +34,27 @@ report, a review or a failing test.
 | level | die | core | utilization (cells, SRAMs, slices and taps over the core) |
 |---|---|---|---|
 | `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.5% at the floorplan, 58.5% routed (run 05) |
-| `phc_top` | 520.18 x 325.08 um | 518.02 x 322.92 um (1.60:1) | 53% at the floorplan and placed (run 05) |
+| `phc_top` | 520.18 x 325.08 um | 518.02 x 322.92 um (1.60:1) | 53% at the floorplan and placed (run 05), 55% routed (run 06) |
 
 | target (statement of work, architecture plan) | measured | run |
 |---|---|---|
-| 850 MHz (1.176 ns) at SS, setup | slice: -12.1 ps in func at SS, 5 endpoints, TNS -18.6 ps (sign-off, extracted); top: -20.5 ps after the tree (placement estimate) | 05 |
-| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.8 ps at FF (sign-off); top: met after the tree with its 10 ps margin (placement estimate) | 05 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 187.6 ps from the slice pin (extracted); top: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers near 700 ps: not met | 03, 05 |
-| port registers within 50 ps of their mean across levels | not measured: needs the routed top (`make port-skew`) | |
-| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 12 data pins over 150 ps (worst 582 ps behind a BUFx2 on a long wire); clock pins 65.7 ps at TT at 7 of 6,568 | 05 |
-| hold buffers under 10% of cell area | slice 7.83% (5,864 buffers, routed) | 05 |
-| SLVT at most 25% of cells | slice 0.16% | 05 |
+| 850 MHz (1.176 ns) at SS, setup | slice: -12.1 ps in func at SS, 5 endpoints, TNS -18.6 ps (sign-off, extracted); top: -217.2 ps, 82 endpoints, TNS -4.48 ns (sign-off); flat across both levels: -326.8 ps, TNS -24.8 ns | 05, 06 |
+| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.8 ps at FF (sign-off); top: -30.8 ps at SS, -45.6 ps at FF, 718 endpoints at FF (sign-off); flat: -41.6 ps slow, -62.3 ps fast | 05, 06 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 187.6 ps from the slice pin (extracted); top: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers 650 to 700 ps: not met | 03, 05, 06 |
+| port registers within 50 ps of their mean across levels | top sign-off: 140.1 ps at SS, 120.9 ps at TT, 109.0 ps at FF against 58.8 ps (`eng_rsp[70]_reg` at 696 ps, mean 556 ps): not met | 06 |
+| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 12 data pins over 150 ps (worst 582 ps behind a BUFx2 on a long wire); clock pins 65.7 ps at TT at 7 of 6,568. Top: 802 data pins over 150 ps at SS (worst the `scan_out` ports, 883 ps); clock pins 177.6 ps at TT at 69 of 7,526 | 05, 06 |
+| hold buffers under 10% of cell area | slice 7.83% (5,864 buffers, routed); top 6.44% (7,277 buffers, routed) | 05, 06 |
+| SLVT at most 25% of cells | slice 0.16%; top 1.07% | 05, 06 |
 | starting utilization 54% in each slice | 54.5% | 05 |
-| channels between slices at most 10 um | 9.5 um by construction (`SLICE_CHANNEL`); the check reads the top's final database | 05 |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.86% (6.0 mV); top not analysed | 05 |
-| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top globally routed on M2 to M7 | 05 |
-| about 24,000 cells a slice, 14,000 at the top | slice 31,072 after synthesis, 38,850 routed; top 32,256 after synthesis | 04, 05 |
+| channels between slices at most 10 um | 9.49 um on the routed top | 06 |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.86% (6.0 mV); top 7.34% on VSS (51.4 mV), fed over its M7 pins: not met | 05, 06 |
+| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 05, 06 |
+| about 24,000 cells a slice, 14,000 at the top | slice 31,072 after synthesis, 38,850 routed; top 32,256 after synthesis, 58,174 standard cells routed | 04, 05, 06 |
 | `MSHR_ENTRIES` 8 to 24, nearest 24,000 cells | 8 | 01, 02 |
 | hit latency at most 7 cycles | exactly 7, asserted by the bench | 00 |
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 05 |
-| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim pass; top: lines 97.6%, branches 97.3% (CI) | 04, 05 |
-| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice | 05 |
+| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim pass; top sign-off: bench, coverage and mutants pass, gatesim fails (a slice RTL assertion armed before the top's synchronous reset has acted); top: lines 97.6%, branches 97.3% (CI) | 04, 05, 06 |
+| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice and of the routed top (24 chains, the slices' stitched through the top) | 05, 06 |
 | B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 201 hold and 94 transition cells against 777 (passes); top not measured | 05 |
 
 What is closed:
@@ -63,27 +64,45 @@ What is closed:
 - the whole RTL at full size, frozen;
 - the self-checking testbench and reference model, with coverage in CI;
 - the SDC of both levels for func, capture and shift; synthesis with clock gates and scan flops;
-  floorplan, pins, macros, power grid, scan stitching, placement, the clock trees of both levels,
-  the top's global routing, and routing, antenna repair, filler and GDS of the slice;
-- the slice's sign-off run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-  parasitics, sdc, constrained and exceptions pass (antenna is not applicable, the kit having no
-  antenna rules);
+  floorplan, pins, macros, power grid, scan stitching, placement, the clock trees, routing,
+  filler and GDS of both levels;
+- the slice's sign-off run (run 05): lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+  corners, parasitics, sdc, constrained and exceptions pass (antenna is not applicable, the kit
+  having no antenna rules);
+- the top's sign-off run (run 06): lock, design, bench, size, coverage, mutants, goals, equiv,
+  rtl, crossings, placement, grid, power, drc (350 sampled windows of 1,749), lvs, corners,
+  parasitics, sdc, constrained, exceptions and record pass, and structure passes with the two
+  ignored address bits listed (a run of its own); antenna is not applicable;
 - the project's own checks, each seen to fail on a bad input: scan shift simulation
   (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register
   skew, hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`). On the routed
-  slice the scan, reset, hold-buffer, SLVT and B0 checks pass (run 05).
+  layouts the scan check (every chain of both levels), the reset check (gate netlists of both
+  levels), hold-buffer area, SLVT share and channel width pass (runs 05, 06).
 
 What is open:
-- the top: detailed routing, GDS and sign-off, and with them flat timing, the port-register skew
-  across levels and the top's own area, SLVT, B0 and channel figures;
-- the top's clock insertion delay: the clock enters at the southwest corner and reaches the hub
-  at the middle of the spine after about 270 ps at SS, the tree from the hub to the top's
-  registers takes about 300 ps more, and the registers in the engine strips come near 700 ps
-  (run 05, placement estimate; three trees in run 03);
+- the top's `slack`: setup -217.2 ps across the die from the slices' response outputs to the
+  engine strips, and hold up to -45.6 ps at FF on 718 endpoints; flat timing across both levels
+  reads -326.8 ps setup and -62.3 ps hold. The top is repaired only after its tree, on placement
+  estimates (run 06);
+- the top's clock: insertion 650 to 700 ps in the engine strips and at the far end of the
+  packet-buffer column against 595 ps, port-register skew 140 ps against 58.8 ps, clock-pin slew
+  177.6 ps at TT; the clock enters at the southwest corner and reaches the hub after 266 ps, and
+  the tree below it runs five levels plus repeaters to the die's edges (runs 03, 05, 06);
+- the top's `electrical` (802 data pins over 150 ps at SS), `ir` (7.34% on VSS against 1.5%) and
+  `routing` (one M6 short at a slice edge) (run 06);
+- port-register skew and insertion across both levels (own check, flat): up to 842.2 ps at the
+  slow corner, skew 323.8 ps slow, 246.4 ps typical, 205.7 ps fast against 100 ps (run 06);
+- `levels` at the top stays open while the slice's run is not PASS;
+- the top's database holds the placed slice's abstract, not the routed one's (`macros`, run 06);
+- the top's gate-level simulations fail at the first clock edge: the slices' RTL assertion on the
+  fill buffer's install bound is armed by a reset that the top's synchronous reset synchronizer
+  has not yet asserted (`gatesim`, run 06); its guard in the RTL is the change this calls for;
 - the slice's `slack`, `electrical` and `clocks` items (run 05);
 - the repair stage on the routed database (`flow/scripts/eco.tcl`) is off: its detailed routing
-  took up every net of the slice again (run 05);
+  on the slice reads close to 600,000 violations in the first iteration, with the untouched
+  nets' guides cleared and with the clock nets routed again as well; the cause is not found
+  (runs 05, 06);
 - global routing of the top sees the slices through a copy of their abstract without the M6
   obstruction, because the router closes the layer above a block's topmost obstruction and found
   no M7 over the slices (run 05); detailed routing and sign-off use the slices' own abstract;
