@@ -137,8 +137,9 @@ the floorplan check), or says what is still missing.
        corner, and 100 ps overall.
      - The project's skew script and sign-off's clocks item at SS and FF
      - open: the slice passes sign-off's clocks item but for clock-pin slew
-       (run 04); the top is not routed, and its tree balances the two levels'
-       means only within about 15 ps at SS on placement estimates
+       (run 04); on the routed top, sign-off reads 140.1 ps of port-register
+       skew at SS and the project's skew script 323.8 ps across both levels
+       (run 06)
    * - R11
      - With two upright data SRAMs side by side at each end of the slice, the
        outer one's pins face the inner one's back.
