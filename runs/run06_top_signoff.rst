@@ -136,5 +136,7 @@ What limits the top
 - The top's grid is fed only over its M7 pins: it needs more straps or pins to meet 1.5%.
 - The top must read the routed slice's abstract before routing.
 
-What was not run: a second whole sign-off run of the top with the pending rows rewritten, and the
-B0 count of the top (``make b0-fit`` was still running when this was written).
+B0 fit (``make b0-fit``): the top needs 1,393 cells for hold endpoints under 10 ps and 1,102 for
+nets over 120 ps, 2,495 against 1,163 (2% of its 58,174 cells): not met; the slice passes.
+
+What was not run: a second whole sign-off run of the top with the pending rows rewritten.

@@ -55,7 +55,7 @@ report, a review or a failing test.
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 05 |
 | bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim pass; top sign-off: bench, coverage and mutants pass, gatesim fails (a slice RTL assertion armed before the top's synchronous reset has acted); top: lines 97.6%, branches 97.3% (CI) | 04, 05, 06 |
 | scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice and of the routed top (24 chains, the slices' stitched through the top) | 05, 06 |
-| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 201 hold and 94 transition cells against 777 (passes); top not measured | 05 |
+| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 201 hold and 94 transition cells against 777 (passes); top: 1,393 hold and 1,102 transition cells, 2,495 against 1,163: not met | 05, 06 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -78,7 +78,8 @@ What is closed:
   (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register
   skew, hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`). On the routed
   layouts the scan check (every chain of both levels), the reset check (gate netlists of both
-  levels), hold-buffer area, SLVT share and channel width pass (runs 05, 06).
+  levels), hold-buffer area, SLVT share and channel width pass, and B0 fit passes on the slice
+  (runs 05, 06).
 
 What is open:
 - the top's `slack`: setup -217.2 ps across the die from the slices' response outputs to the
@@ -93,6 +94,7 @@ What is open:
   `routing` (one M6 short at a slice edge) (run 06);
 - port-register skew and insertion across both levels (own check, flat): up to 842.2 ps at the
   slow corner, skew 323.8 ps slow, 246.4 ps typical, 205.7 ps fast against 100 ps (run 06);
+- the B0 fit of the top: 2,495 cells against 1,163 (run 06);
 - `levels` at the top stays open while the slice's run is not PASS;
 - the top's database holds the placed slice's abstract, not the routed one's (`macros`, run 06);
 - the top's gate-level simulations fail at the first clock edge: the slices' RTL assertion on the
