@@ -632,10 +632,22 @@ module phc_slice
     end
   end
 
+  // The checks start at the first reset. Until then the registers hold what power-up left, and the
+  // top's reset synchronizer, whose stages start at random too, may not yet pass the reset on.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CHECKS
   // The spine loads a request only after a cycle with ready high, so the install slot is never shared.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(req_valid && install_s1_q));
     end
   end
@@ -652,12 +664,12 @@ module phc_slice
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!retry_q || (rsp_valid && (rsp_status == ST_MISS)));
     end
   end
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!s3_store_q || store_commit || store_retry);
     end
   end

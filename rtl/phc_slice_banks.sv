@@ -43,14 +43,26 @@ module phc_slice_banks
       .rdata (rdata[b])
     );
 
+  // The checks start at the first reset. Until then the registers hold what power-up left, and the
+  // top's reset synchronizer, whose stages start at random too, may not yet pass the reset on.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
     // one writer a bank
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(op_use[b] && op_write && drain_done[b]));
       end
     end
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(op_write && !op_use[b]));
       end
     end

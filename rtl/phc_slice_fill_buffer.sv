@@ -138,16 +138,28 @@ module phc_slice_fill_buffer
     end
   end
 
+  // The checks start at the first reset. Until then the registers hold what power-up left, and the
+  // top's reset synchronizer, whose stages start at random too, may not yet pass the reset on.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_bound
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (age_q[s] < 5'(INSTALL_BOUND));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!accept || !full_q[write_slot_q] || (install_s2 && (install_s2_slot == write_slot_q)));
     end
   end

@@ -207,13 +207,25 @@ module phc_slice_mshr
     end
   end
 
+  // The checks start at the first reset. Until then the registers hold what power-up left, and the
+  // top's reset synchronizer, whose stages start at random too, may not yet pass the reset on.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!release_entry || (install_valid && !install_unsent));
     end
   end
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!allocate || (available && !pending));
     end
   end

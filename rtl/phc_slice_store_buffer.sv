@@ -156,8 +156,20 @@ module phc_slice_store_buffer
     end
   end
 
+  // The checks start at the first reset. Until then the registers hold what power-up left, and the
+  // top's reset synchronizer, whose stages start at random too, may not yet pass the reset on.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!check_q || (|(valid_q[check_bank_q] & check_row_q)));
     end
   end
@@ -179,7 +191,7 @@ module phc_slice_store_buffer
 
   for (genvar b = 0; b < WAYS; b++) begin : g_drain_bound
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (full_age_q[b] < 5'(DRAIN_BOUND));
       end
     end
