@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M6
 # pin edge, held at SRAM_PIN_DENSITY in global placement. In front of a data SRAM that leaves
 # about 250 um2, against about 60 um2 for five hold buffers on each of its 138 inputs.
 export SRAM_HALO = 1.0
+# The power grid comes this much closer to an SRAM than the rows (slice_pdn.tcl), so that the
+# first row's rails get their vias.
+export PDN_HALO_INSET = 0.1
 export SRAM_PIN_ROOM = 5.0
 export SRAM_PIN_DENSITY = 40
 export TAG_NORTH_GAP = 4.0

@@ -48,6 +48,9 @@ export MAX_ROUTING_LAYER = M7
 
 # KEEP-OUTS
 export SRAM_HALO = 1.0
+# The power grid comes this much closer to a macro than the rows (top_pdn.tcl), so that the
+# first row's rails get their vias.
+export PDN_HALO_INSET = 0.1
 export SRAM_PIN_ROOM = 5.0
 export SRAM_PIN_DENSITY = 40
 export TAP_DISTANCE = 25

@@ -393,6 +393,60 @@ if {[dict keys $supply_layers] ne [list $top_layer]} {
 }
 verdict layers [expr {![llength $breaches]}] "top layer $top_layer; [llength $breaches] breaches [lrange $breaches 0 4]"
 
+# RAIL VIAS
+# Every M2 followpin rail meets the grid's vias at least every RAIL_VIA_GAP um, ends included. A
+# rail whose vias were left out is fed along its own length only: the top's row beside the
+# southern slices ran 183.9 um without a via and dropped 51 mV on VSS (run 06).
+set gap_limit [ord::microns_to_dbu [expr {[info exists ::env(RAIL_VIA_GAP)] ? $::env(RAIL_VIA_GAP) : 12.0}]]
+set m2 [$tech findLayer M2]
+set breaches {}
+set rail_count 0
+set longest 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    lappend breaches "no $net_name net"
+    continue
+  }
+  set rails {}
+  set via_xs [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend via_xs $y [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {[$box getTechLayer] eq $m2 && [$box getDY] < [$box getDX]} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x1 y1 x2 y2
+    incr rail_count
+    set xs {}
+    dict for {y row} $via_xs {
+      if {$y < $y1 || $y > $y2} continue
+      foreach x $row {
+        if {$x >= $x1 && $x <= $x2} { lappend xs $x }
+      }
+    }
+    set xs [lsort -integer [concat $x1 $xs $x2]]
+    set gap 0
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      set gap [expr {max($gap, [lindex $xs $i] - [lindex $xs $i-1])}]
+    }
+    set longest [expr {max($longest, $gap)}]
+    if {$gap > $gap_limit} {
+      lappend breaches "$net_name rail at y [microns $y1] from x [microns $x1] to [microns $x2]: [microns $gap] um"
+    }
+  }
+}
+if {!$rail_count} {
+  lappend breaches "no M2 rails"
+}
+verdict rail_vias [expr {![llength $breaches]}] \
+  "$rail_count rails, longest run without a via [microns $longest] um (at most [microns $gap_limit]); [llength $breaches] breaches [lrange $breaches 0 2]"
+
 # VERDICT
 if {$failures} {
   puts "check_floorplan $design: $failures rules failed"

@@ -19,6 +19,9 @@ add_pdn_connect -grid slice -layers {M5 M6}
 
 # SRAM GRID
 # The SRAM rails are horizontal M4 bars across the macro; the M5 stripes above land on them.
+# Rows are cut SRAM_HALO from each SRAM (tapcell.tcl); the grid's halo stops PDN_HALO_INSET
+# short of that, so that the first row's rails get their vias. With the two equal, one VSS rail ran
+# 18.9 um without a via (floorplan check on the run 05 database); with the inset, 2.7 um at most.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x21} \
-  -voltage_domains CORE -halo [lrepeat 4 $::env(SRAM_HALO)]
+  -voltage_domains CORE -halo [lrepeat 4 [expr {$::env(SRAM_HALO) - $::env(PDN_HALO_INSET)}]]
 add_pdn_connect -grid srams -layers {M4 M5}
