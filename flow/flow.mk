@@ -153,9 +153,11 @@ $(SLICE_VIEWS)/phc_slice.lef: $(SLICE_STAMPS)/views
 	done
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/phc_slice.gds
 
-# The top is floorplanned and placed against views of the placed slice (outline, pins, blockages
-# and arcs with ideal clocks), so it need not wait for the slice's routing. Its clock tree,
-# routing and sign-off take the routed views above.
+# Views of the placed slice (outline, pins, blockages and arcs with ideal clocks) let the top's
+# floorplan and placement start before the slice is routed (TOP_FLOORPLAN_VIEWS=$(SLICE_PLACED_VIEWS)).
+# Their abstract is the placed slice's, whose obstructions differ from the routed slice's on 12
+# layers, and the top's database keeps the abstract that its floorplan read (run 06). So by
+# default the top is floorplanned against the routed slice's views.
 $(SLICE_STAMPS)/placed_views: $(SLICE_PLACED_ODB) FORCE
 	$(call write_stamp,$@,$(SLICE_PLACED_ODB) flow/phc_slice/config.mk flow/phc_slice/phc_slice.sdc $(FLOW_SCRIPTS)/write_views.tcl,$(SETTINGS))
 
@@ -198,19 +200,21 @@ $(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
 	$(ORFS_TOP) do-yosys
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(SLICE_PLACED_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_SYNTH_NETLIST) $(wildcard $(SLICE_PLACED_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/top_outline.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl,$(SETTINGS))
+TOP_FLOORPLAN_VIEWS ?= $(SLICE_VIEWS)
+
+$(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN_VIEWS)/phc_slice.lef FORCE
+	$(call write_stamp,$@,$(TOP_SYNTH_NETLIST) $(wildcard $(TOP_FLOORPLAN_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/top_outline.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl,$(SETTINGS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_PLACED_VIEWS) do-1_synth do-floorplan
+	$(ORFS_TOP) SLICE_VIEWS=$(TOP_FLOORPLAN_VIEWS) do-1_synth do-floorplan
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call write_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/phc_top/config.mk $(PLACE_INPUTS),$(SETTINGS))
 
 $(TOP_PLACED_ODB): $(TOP_STAMPS)/place
 	rm -f $(TOP_RESULTS)/3_*
-	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_PLACED_VIEWS) do-place
+	$(ORFS_TOP) SLICE_VIEWS=$(TOP_FLOORPLAN_VIEWS) do-place
 
 TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 

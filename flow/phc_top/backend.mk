@@ -25,9 +25,11 @@ export TOP_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_STEP = 110
 
 # ROUTING
-# The slices stand in for global routing as a copy without timing views (top_fastroute.tcl), so the
-# top is repaired after the tree and again on the routed database (eco.tcl), not at global route.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The slices stand in for global routing as a copy with their timing views (top_fastroute.tcl), so
+# the top is repaired for slew, setup and hold on global-route parasitics too. Repaired only after
+# the tree, on placement estimates, it ended 217 ps short of setup and 46 ps of hold once routed
+# (run 06).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_after_global_route.tcl
 # Global routing ends with a few dozen gcells over capacity at the slice edges beside the channel
