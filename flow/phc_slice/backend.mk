@@ -1,7 +1,8 @@
 # REPAIR
 export HOLD_SLACK_MARGIN = 10
-# Setup keeps 10 ps for the step from estimates to extraction (three endpoints missed by 4.7 ps).
-export SETUP_SLACK_MARGIN = 10
+# Setup keeps 20 ps for the step from estimates to extraction: with 10 ps, five endpoints missed by
+# up to 12.1 ps once extracted (run 05).
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
