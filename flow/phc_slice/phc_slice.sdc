@@ -42,9 +42,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # ELECTRICAL
 set_max_transition 150 [current_design]
 # Clock pins: sign-off holds clock slew to 60 ps at the typical corner, about 80 ps at the slow one.
-# The tree is built to 60 ps at the slow corner: 80 ps left two pins at 62.8 ps typical, and 70 ps
-# seven at up to 65.7 ps typical once routed (run 05).
-set_max_transition -clock_path 60 [get_clocks clk]
+# The flow builds the tree to 60 ps at the slow corner, since 80 ps left two pins at 62.8 ps
+# typical and 70 ps seven at up to 65.7 ps once routed (run 05). Sign-off keeps 70 ps at the slow
+# corner, its own 60 ps at typical being the binding limit.
+if {[info exists ::env(PHC_FLOW)] && $::env(PHC_FLOW)} {
+  set_max_transition -clock_path 60 [get_clocks clk]
+} else {
+  set_max_transition -clock_path 70 [get_clocks clk]
+}
 
 # PORT ENVIRONMENT
 # The abstract views are written without a driver on the ports, because write_timing_model
