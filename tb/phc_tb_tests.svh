@@ -629,7 +629,49 @@
         wait_quiet("reload release");
       end
     end
+    single_dirty_line();
     probe_every_slice(7, 27);
+  endtask
+
+  // ONE DIRTY LINE IN A FULL SLICE
+  // Eight handles, one of each set key, put a clean line into every set of every slice. One store
+  // a slice then makes a single line dirty, and the release of all lines must write back that line
+  // alone, with the stored word. A dirty bit set in the wrong set shows as a writeback of a line
+  // that no store has hit.
+  task automatic single_dirty_line();
+    logic [HANDLE_W-1:0] handles [SLICES][8];
+    logic [HANDLE_W-1:0] all_handles [$];
+    int key;
+    int line;
+
+    for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) begin
+        handles[s][k] = pick_handle(s, k, 114);
+        all_handles.push_back(handles[s][k]);
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        for (int k = 0; k < 8; k++) begin
+          make_present(s, handles[s][k]);
+        end
+      end
+      wait_quiet("single dirty line setup");
+
+      for (int s = 0; s < SLICES; s++) begin
+        /* verilator unroll_disable */
+        key = (3 * round + s) % 8;
+        line = (5 * round + 2 * s + 1) % 8;
+        void'(push_access(s + 4, ENGINE_STORE, handles[s][key], 7'(16 * line + round), 4'hF, random_word(),
+                          F_MUST_HIT));
+      end
+      wait_quiet("single dirty line store");
+      flush_handles(all_handles, "single dirty line release");
+    end
   endtask
 
   // Waits for every engine without a generator to finish its accesses.
