@@ -154,3 +154,25 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - 1 (M6 short at a slice edge)
      - 58,174 standard cells at the top
      - 92,271 um2 with slices and SRAMs (55%)
+   * - `07 <run07_slice_rebuild.rst>`_
+     - phc_slice
+     - 679e59d
+     - GDS and sign-off (open: electrical)
+     - +32.6 ps (func, SS, sign-off)
+     - 0
+     - +5.1 ps (FF, every mode)
+     - 0
+     - 0 (router and deck)
+     - 38,658
+     - 5,458 um2
+   * - `07 <run07_slice_rebuild.rst>`_
+     - phc_top
+     - 679e59d
+     - global route stopped, not converged (run 05 slice)
+     - -0.0 ps (after the tree)
+     - not recorded
+     - +9.9 ps (after the tree)
+     - 306 gcells after 2 h 20 min
+     - not run
+     - not recorded
+     - not recorded

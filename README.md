@@ -18,44 +18,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Both levels are routed and have a GDS, and each has had a whole run of the sign-off command: the
-slice in run 05 (23 checks pass; `slack`, `clocks` and `electrical` open) and the top in run 06
-(22 checks pass; `slack`, `clocks`, `electrical`, `ir`, `macros`, `routing`, `gatesim` and
-`levels` open). The design is **not signed off**. Every open item stands in
-[signoff/pending](signoff/pending) with its figure. The figures below come from the RTL of commit
-9f351e4 and the flow of commit ed108bb, in the runs named in [runs/index.rst](runs/index.rst).
-Every figure through an SRAM rests on its typical-only view, so it is an estimate.
+Both levels have been routed to a GDS and judged by a whole run of the sign-off command. The
+slice was rebuilt in run 07 on the RTL of commit 679e59d and the flow of commit cc2887d: 26 checks
+pass on it (24 in the run, and `slack` and `clocks`, which failed there only on their pending rows
+that the run made stale), and only `electrical` is open. The top's layout and sign-off run are
+still those of run 06 (RTL 9f351e4, flow ed108bb), built on the run 05 slice: `slack`, `clocks`,
+`electrical`, `ir`, `macros`, `routing` and `levels` are open there. A top on the run 07 slice was
+taken to global routing in run 07, which did not converge and was stopped. The design is **not
+signed off**. Every open item stands in [signoff/pending](signoff/pending) with its figure, and
+each figure below names its run in [runs/index.rst](runs/index.rst). Every figure through an SRAM
+rests on its typical-only view, so it is an estimate.
 
 ![Routed top: the four slices with the spine between them, the engine strips along the north and south edges, the packet-buffer column and its two staging SRAMs at the east end](runs/pictures/phc_top_routed.png)
 
 **RTL freeze.** The RTL is frozen at commit 9f351e4. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change has been made since, for the top's failing
+gate-level runs: the slice's assertions wait for the first reset (commit 679e59d, run 07).
 
 | level | die | core | utilization (cells, SRAMs, slices and taps over the core) |
 |---|---|---|---|
-| `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.5% at the floorplan, 58.5% routed (run 05) |
+| `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.0% at the floorplan, 58.3% routed (run 07) |
 | `phc_top` | 520.18 x 325.08 um | 518.02 x 322.92 um (1.60:1) | 53% at the floorplan and placed (run 05), 55% routed (run 06) |
 
 | target (statement of work, architecture plan) | measured | run |
 |---|---|---|
-| 850 MHz (1.176 ns) at SS, setup | slice: -12.1 ps in func at SS, 5 endpoints, TNS -18.6 ps (sign-off, extracted); top: -217.2 ps, 82 endpoints, TNS -4.48 ns (sign-off); flat across both levels: -326.8 ps, TNS -24.8 ns | 05, 06 |
-| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.8 ps at FF (sign-off); top: -30.8 ps at SS, -45.6 ps at FF, 718 endpoints at FF (sign-off); flat: -41.6 ps slow, -62.3 ps fast | 05, 06 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 187.6 ps from the slice pin (extracted); top: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers 650 to 700 ps: not met | 03, 05, 06 |
-| port registers within 50 ps of their mean across levels | top sign-off: 140.1 ps at SS, 120.9 ps at TT, 109.0 ps at FF against 58.8 ps (`eng_rsp[70]_reg` at 696 ps, mean 556 ps): not met | 06 |
-| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 12 data pins over 150 ps (worst 582 ps behind a BUFx2 on a long wire); clock pins 65.7 ps at TT at 7 of 6,568. Top: 802 data pins over 150 ps at SS (worst the `scan_out` ports, 883 ps); clock pins 177.6 ps at TT at 69 of 7,526 | 05, 06 |
-| hold buffers under 10% of cell area | slice 7.83% (5,864 buffers, routed); top 6.44% (7,277 buffers, routed) | 05, 06 |
-| SLVT at most 25% of cells | slice 0.16%; top 1.07% | 05, 06 |
-| starting utilization 54% in each slice | 54.5% | 05 |
+| 850 MHz (1.176 ns) at SS, setup | slice: +32.6 ps in func at SS (sign-off, extracted); top: -217.2 ps, 82 endpoints, TNS -4.48 ns (sign-off); flat across both levels: -326.8 ps, TNS -24.8 ns | 07, 06 |
+| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +5.1 ps at FF (sign-off); top: -30.8 ps at SS, -45.6 ps at FF, 718 endpoints at FF (sign-off); flat (run 05 slice): -41.6 ps slow, -62.3 ps fast | 07, 06 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 301.7 ps at SS from the slice pin (extracted; 187.6 ps in run 05, before the tree was built to 60 ps); top on the run 05 slice: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers 650 to 700 ps: not met | 07, 05, 06 |
+| port registers within 50 ps of their mean across levels | slice sign-off: 38.2 ps at SS against 58.8 ps; top sign-off: 140.1 ps at SS, 120.9 ps at TT, 109.0 ps at FF against 58.8 ps (`eng_rsp[70]_reg` at 696 ps, mean 556 ps): not met | 07, 06 |
+| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 17 data pins over 150 ps (worst 162.3 ps), and `scan_out[2]` without a port buffer; clock pins 41.8 ps at TT at most. Top: 802 data pins over 150 ps at SS (worst the `scan_out` ports, 883 ps); clock pins 177.6 ps at TT at 69 of 7,526 | 07, 06 |
+| hold buffers under 10% of cell area | slice 7.33% (5,485 buffers, routed); top 6.44% (7,277 buffers, routed) | 07, 06 |
+| SLVT at most 25% of cells | slice 0.27%; top 1.07% | 07, 06 |
+| starting utilization 54% in each slice | 54.0% | 07 |
 | channels between slices at most 10 um | 9.49 um on the routed top | 06 |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.86% (6.0 mV); top 7.34% on VSS (51.4 mV), fed over its M7 pins: not met | 05, 06 |
-| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 05, 06 |
-| about 24,000 cells a slice, 14,000 at the top | slice 31,072 after synthesis, 38,850 routed; top 32,256 after synthesis, 58,174 standard cells routed | 04, 05, 06 |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV); top 7.34% on VSS (51.4 mV) in one row whose rail had no via over 183.9 um: not met (the grid is mended, not yet judged) | 07, 06 |
+| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 07, 06 |
+| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,658 routed; top 32,256 after synthesis, 58,174 standard cells routed | 07, 06 |
 | `MSHR_ENTRIES` 8 to 24, nearest 24,000 cells | 8 | 01, 02 |
 | hit latency at most 7 cycles | exactly 7, asserted by the bench | 00 |
-| `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 05 |
-| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim pass; top sign-off: bench, coverage and mutants pass, gatesim fails (a slice RTL assertion armed before the top's synchronous reset has acted); top: lines 97.6%, branches 97.3% (CI) | 04, 05, 06 |
-| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice and of the routed top (24 chains, the slices' stitched through the top) | 05, 06 |
-| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 201 hold and 94 transition cells against 777 (passes); top: 1,393 hold and 1,102 transition cells, 2,495 against 1,163: not met | 05, 06 |
+| `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 07 |
+| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants (control 17 of 20) and gatesim pass; top: bench, coverage and mutants pass (run 06), and gatesim passes all 24 runs on the run 06 netlists with the current RTL; top: lines 97.7%, branches 97.4% | 07, 06 |
+| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (run 07) and of the routed top (run 06, 24 chains, the slices' stitched through the top) | 07, 06 |
+| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 123 hold and 106 transition cells against 773 (passes); top: 1,393 hold and 1,102 transition cells, 2,495 against 1,163: not met | 07, 06 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -66,10 +70,12 @@ What is closed:
 - the SDC of both levels for func, capture and shift; synthesis with clock gates and scan flops;
   floorplan, pins, macros, power grid, scan stitching, placement, the clock trees, routing,
   filler and GDS of both levels;
-- the slice's sign-off run (run 05): lock, design, bench, coverage, mutants, gatesim, size,
+- the slice's sign-off run (run 07): lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-  corners, parasitics, sdc, constrained and exceptions pass (antenna is not applicable, the kit
-  having no antenna rules);
+  corners, parasitics, sdc, constrained, exceptions, slack (setup +32.6 ps, hold +5.1 ps) and
+  clocks pass (antenna is not applicable, the kit having no antenna rules);
+- the top's gate-level simulations: all 24 runs pass on the run 06 netlists with the current RTL,
+  whose slice assertions wait for the first reset (run 07);
 - the top's sign-off run (run 06): lock, design, bench, size, coverage, mutants, goals, equiv,
   rtl, crossings, placement, grid, power, drc (350 sampled windows of 1,749), lvs, corners,
   parasitics, sdc, constrained, exceptions and record pass, and structure passes with the two
@@ -79,28 +85,38 @@ What is closed:
   skew, hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`). On the routed
   layouts the scan check (every chain of both levels), the reset check (gate netlists of both
   levels), hold-buffer area, SLVT share and channel width pass, and B0 fit passes on the slice
-  (runs 05, 06).
+  (runs 06, 07). The floorplan check's rule on rail vias was seen to fail on the run 06 top and
+  the run 05 slice, and passes on the run 07 slice.
 
 What is open:
 - the top's `slack`: setup -217.2 ps across the die from the slices' response outputs to the
   engine strips, and hold up to -45.6 ps at FF on 718 endpoints; flat timing across both levels
   reads -326.8 ps setup and -62.3 ps hold. The top is repaired only after its tree, on placement
   estimates (run 06);
+- the top on the run 07 slice: its global routing did not converge (306 gcells over capacity after
+  2 h 20 min, where the channel between the slice columns meets the spine; run 07), so the top
+  has no layout on the current slice, and every top figure here is from run 06 on the run 05
+  slice;
 - the top's clock: insertion 650 to 700 ps in the engine strips and at the far end of the
   packet-buffer column against 595 ps, port-register skew 140 ps against 58.8 ps, clock-pin slew
   177.6 ps at TT; the clock enters at the southwest corner and reaches the hub after 266 ps, and
   the tree below it runs five levels plus repeaters to the die's edges (runs 03, 05, 06);
-- the top's `electrical` (802 data pins over 150 ps at SS), `ir` (7.34% on VSS against 1.5%) and
-  `routing` (one M6 short at a slice edge) (run 06);
+- the top's `electrical` (802 data pins over 150 ps at SS), `ir` (7.34% on VSS against 1.5%, from
+  one row's rail without vias, the grid since mended) and `routing` (one M6 short at a slice
+  edge) (run 06);
 - port-register skew and insertion across both levels (own check, flat): up to 842.2 ps at the
   slow corner, skew 323.8 ps slow, 246.4 ps typical, 205.7 ps fast against 100 ps (run 06);
 - the B0 fit of the top: 2,495 cells against 1,163 (run 06);
 - `levels` at the top stays open while the slice's run is not PASS;
 - the top's database holds the placed slice's abstract, not the routed one's (`macros`, run 06);
-- the top's gate-level simulations fail at the first clock edge: the slices' RTL assertion on the
-  fill buffer's install bound is armed by a reset that the top's synchronous reset synchronizer
-  has not yet asserted (`gatesim`, run 06); its guard in the RTL is the change this calls for;
-- the slice's `slack`, `electrical` and `clocks` items (run 05);
+  the flow now floorplans the top against the routed slice, not yet judged on a routed top;
+- the slice's `electrical`: 17 data pins a little over 150 ps (worst 162.3 ps), and `scan_out[2]`
+  left on its last flop's net after timing repair took out its port buffer (run 07);
+- the slice's hold at FF is +5.1 ps on its own; flat timing across both levels has not yet been
+  run on this slice;
+- three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
+  `full_next`); each changes the slice only under inputs that its protocol forbids, which the
+  top never sends (evidence from traces, not a proof; run 07);
 - the repair stage on the routed database (`flow/scripts/eco.tcl`) is off: its detailed routing
   on the slice reads close to 600,000 violations in the first iteration, with the untouched
   nets' guides cleared and with the clock nets routed again as well; the cause is not found
