@@ -100,8 +100,9 @@ at +20.8 ps.
 
 ``signoff run signoff/phc_slice.toml -j 12 --record`` (21 minutes) ended ``SIGNOFF FAIL phc_slice
 (not signed off): 24 passed; failed: slack, clocks; open: electrical``. ``slack`` and ``clocks``
-failed only because nothing failed under their pending rows any more; those rows are removed, and
-a run of ``--only slack,clocks,electrical`` after that is recorded below.
+failed only because nothing failed under their pending rows any more. With those rows removed, a
+run of ``--only slack,clocks,electrical`` ended ``SIGNOFF PARTIAL phc_slice (not signed off): 2
+passed; open: electrical``.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +164,10 @@ After two balancing rounds the top's tree put the slices' registers at 596.3 ps 
 581.8 ps at the slow corner (595.6 and 566.4 ps in run 05). Repair after the tree left setup at
 -0.0 ps and hold at +9.9 ps, with 11,339 hold buffers (7,277 in run 05). The hold repair's
 progress lines name scan inputs almost throughout (616 of 644 in ``u_pb_if.u_read.queued_line``).
+
+The mended grid also changed the top's floorplan beside the slices: with the halo 0.1 um
+narrower, a VDD stripe on M6 now runs the whole width of the die 1 um below the northern slices
+(y = 196.23 um), where run 06 had only its pieces in the channel and east of the slices.
 
 Global routing then did not converge. After 20 extra iterations 290 gcells stood over capacity
 (41 after 15 in run 05); twice the router dropped the non-default rule of a clock net and began
