@@ -146,11 +146,15 @@ passed; open: electrical``.
 
 With the tree built to 60 ps the registers' mean arrival rose by 114 ps, so the top's tree must
 reach the slices' clock pins that much earlier to keep their registers where they were; that has
-not yet been tried. ``scan_out[2]`` now sits on the net of its
-chain's last flop: timing repair took out the buffer that the ports get in placement, and since
-that flop lies near the pin no wire buffer came in its place. The scan stitch ends each chain at
-that buffer's input, so the buffer needs keeping (``set_dont_touch``) through the repairs; that is
-not yet in the flow.
+not yet been tried.
+
+``scan_out[2]`` sits on the net of its chain's last flop. The scan ports are tied low or unread
+in the RTL, so placement buffers none of them, and the stitch joins each ``scan_out`` straight to
+its last flop's net. On the other three ports a buffer that repair added for the long wire stands
+between; ``scan_out[2]``'s flop lies close enough to the pin that none came. A trial that gave
+every scan port its own buffer in the stitch, held with ``setDoNotTouch``, stopped the next
+``repair_design`` (``RSZ-3006``: it could not insert a buffer ahead of a load that is
+``dont_touch``), so the fix needs another way of holding the buffer and is not in the flow.
 
 Own checks on the routed slice: scan shift simulation 4 of 4 chains pass (1,642 flops each), the
 four-state reset check on the gate netlist passes (6,983 samples), hold buffers 7.33% of the

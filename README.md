@@ -111,7 +111,8 @@ What is open:
 - the top's database holds the placed slice's abstract, not the routed one's (`macros`, run 06);
   the flow now floorplans the top against the routed slice, not yet judged on a routed top;
 - the slice's `electrical`: 17 data pins a little over 150 ps (worst 162.3 ps), and `scan_out[2]`
-  left on its last flop's net after timing repair took out its port buffer (run 07);
+  on its last flop's net without a port buffer, because the scan ports are tied or unread in the
+  RTL, so placement buffers none of them (run 07);
 - the slice's hold at FF is +5.1 ps on its own; flat timing across both levels has not yet been
   run on this slice;
 - three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
