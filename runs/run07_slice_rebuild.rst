@@ -119,8 +119,11 @@ passed; open: electrical``.
    * - clock-pin slew at TT (limit 60 ps)
      - 65.7 ps, 7 pins over
      - 41.8 ps
-   * - registers' mean clock arrival from the clk pin (SS)
+   * - registers' mean clock arrival from the clk pin (SS, the views)
      - 187.6 ps
+     - 188.1 ps
+   * - port registers' mean clock arrival (SS, sign-off)
+     - not kept
      - 301.7 ps
    * - port-register skew at SS (limit 58.8 ps)
      - not kept
@@ -143,10 +146,6 @@ passed; open: electrical``.
    * - power (workload)
      - 44.2 mW
      - 44.2 mW
-
-With the tree built to 60 ps the registers' mean arrival rose by 114 ps, so the top's tree must
-reach the slices' clock pins that much earlier to keep their registers where they were; that has
-not yet been tried.
 
 ``scan_out[2]`` sits on the net of its chain's last flop. The scan ports are tied low or unread
 in the RTL, so placement buffers none of them, and the stitch joins each ``scan_out`` straight to

@@ -44,7 +44,7 @@ gate-level runs: the slice's assertions wait for the first reset (commit 679e59d
 |---|---|---|
 | 850 MHz (1.176 ns) at SS, setup | slice: +32.6 ps in func at SS (sign-off, extracted); top: -217.2 ps, 82 endpoints, TNS -4.48 ns (sign-off); flat across both levels: -326.8 ps, TNS -24.8 ns | 07, 06 |
 | hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +5.1 ps at FF (sign-off); top: -30.8 ps at SS, -45.6 ps at FF, 718 endpoints at FF (sign-off); flat (run 05 slice): -41.6 ps slow, -62.3 ps fast | 07, 06 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 301.7 ps at SS from the slice pin (extracted; 187.6 ps in run 05, before the tree was built to 60 ps); top on the run 05 slice: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers 650 to 700 ps: not met | 07, 05, 06 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 188.1 ps at SS from the slice pin (the views; 187.6 ps in run 05), its port registers' 301.7 ps (sign-off); top on the run 05 slice: the slices' registers at 595.6 ps and the top's at 566.4 ps (slow, placement estimate), the strips' registers 650 to 700 ps: not met | 07, 05, 06 |
 | port registers within 50 ps of their mean across levels | slice sign-off: 38.2 ps at SS against 58.8 ps; top sign-off: 140.1 ps at SS, 120.9 ps at TT, 109.0 ps at FF against 58.8 ps (`eng_rsp[70]_reg` at 696 ps, mean 556 ps): not met | 07, 06 |
 | max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 17 data pins over 150 ps (worst 162.3 ps), and `scan_out[2]` without a port buffer; clock pins 41.8 ps at TT at most. Top: 802 data pins over 150 ps at SS (worst the `scan_out` ports, 883 ps); clock pins 177.6 ps at TT at 69 of 7,526 | 07, 06 |
 | hold buffers under 10% of cell area | slice 7.33% (5,485 buffers, routed); top 6.44% (7,277 buffers, routed) | 07, 06 |
