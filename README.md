@@ -23,8 +23,9 @@ slice was rebuilt in run 07 on the RTL of commit 679e59d and the flow of commit 
 pass on it (24 in the run, and `slack` and `clocks`, which failed there only on their pending rows
 that the run made stale), and only `electrical` is open. The top's layout and sign-off run are
 still those of run 06 (RTL 9f351e4, flow ed108bb), built on the run 05 slice: `slack`, `clocks`,
-`electrical`, `ir`, `macros`, `routing` and `levels` are open there. A top on the run 07 slice was
-taken to global routing in run 07, which did not converge and was stopped. The design is **not
+`electrical`, `ir`, `macros`, `routing` and `levels` are open there. A top with the mended grid and
+repair at global routing, still on the run 05 slice's views, was taken to global routing in run
+07, which did not converge and was stopped. The design is **not
 signed off**. Every open item stands in [signoff/pending](signoff/pending) with its figure, and
 each figure below names its run in [runs/index.rst](runs/index.rst). Every figure through an SRAM
 rests on its typical-only view, so it is an estimate.
@@ -93,10 +94,10 @@ What is open:
   engine strips, and hold up to -45.6 ps at FF on 718 endpoints; flat timing across both levels
   reads -326.8 ps setup and -62.3 ps hold. The top is repaired only after its tree, on placement
   estimates (run 06);
-- the top on the run 07 slice: its global routing did not converge (306 gcells over capacity after
-  2 h 20 min, where the channel between the slice columns meets the spine; run 07), so the top
-  has no layout on the current slice, and every top figure here is from run 06 on the run 05
-  slice;
+- the top's global routing with the mended grid did not converge (306 gcells over capacity after
+  2 h 20 min, around the channel between the slice columns; run 07, on the run 05 slice's views),
+  so the top has no layout on the current slice, and every top figure here is from run 06 on the
+  run 05 slice;
 - the top's clock: insertion 650 to 700 ps in the engine strips and at the far end of the
   packet-buffer column against 595 ps, port-register skew 140 ps against 58.8 ps, clock-pin slew
   177.6 ps at TT; the clock enters at the southwest corner and reaches the hub after 266 ps, and
