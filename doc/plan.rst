@@ -662,16 +662,32 @@ go between the hub and the slice drivers, or ahead of the register tree's root,
 until the two means agree within half a buffer (``top_clock_branch.tcl``).
 
 The tree builder hangs each clock gate on a leaf of the register tree, so its registers
-arrive a whole subtree late. At the top, a gate whose registers come more than 30 ps after the
-registers' mean is moved up its own branch to the tree net that brings them nearest the mean
-(``top_gate_balance.tcl``). The top's tree is balanced against the routed slice's views, since
-the slice's mean arrival on its own placement estimate reads 85 to 120 ps high.
+arrive a whole subtree late, and the ungated leaves of the wide top tree spread as well (519 to
+683 ps at SS in run 07). At the top, every clock gate and every leaf buffer of the ungated tree
+whose registers' mean lies more than 12 ps before the registers' mean gets BUFx4 LVT stages
+ahead of its input, and one that lies more than 12 ps after gets its driver one size larger
+(``top_clock_balance.tcl``). Nothing is moved up the tree: moving late gates up their branch
+(runs 05 to 07) loaded the nets above them, and with the delay stages it left the registers'
+95th percentile at 690.5 ps against 646.4 ps without; moving late leaves up too took the late
+end from 683 to 803 ps in three rounds (trials at the clock-tree stage, run 08).
+The top's tree is balanced against the routed slice's views, since the slice's mean arrival on
+its own placement estimate reads 85 to 120 ps high.
+
+Scan chains are stitched by location before the tree exists. Once it is built and balanced,
+the top's chains on ``clk`` keep their lengths but take their flops in the order of a walk down
+the tree from the ``clk`` port, each net's loads visited along a Hilbert curve, so that
+neighbours on a chain share their leaf or the branch above it (``scan_reorder.tcl``). Hold on
+a scan path otherwise meets the 5% timing derate on every tree stage below the branches'
+common point: on the run 07 top, neighbours whose mean arrivals differed by under 10 ps took
+2,659 hold buffers, and the top took 8,635 in all; in the tree's order it took 2,760 (trial at
+the clock-tree stage, run 08).
 
 Inside each level the tree builder sees only registers and clock gates. The
 SRAM clock pins are taken off before it runs and each SRAM gets a tap buffer
 driven from the tree net whose arrival comes closest to 40 ps ahead of the
 registers' mean, because an SRAM input needs about 50 ps of hold and its read
-data start the tightest paths. The top's clock gates are ICGx3 LVT cells.
+data start the tightest paths. The top's clock gates are ICGx3 LVT cells, and
+ICGx5 where their registers come late.
 
 Targets at every corner:
 

@@ -17,9 +17,17 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 export CTS_BUF_DISTANCE = 60
 export TOP_CTS_FLAGS = -macro_clustering_size 8 -macro_clustering_max_diameter 40
-# Gated registers more than this late (ps, slow corner) get their gate moved up the tree.
-export GATE_BALANCE_TCL = $(FLOW_DIR)/scripts/top_gate_balance.tcl
-export GATE_BALANCE_SLACK = 30
+# After the tree (top_after_tree.tcl): clock gates and ungated leaf buffers more than
+# CLOCK_BALANCE_TOLERANCE (ps, slow corner) from the registers' mean get delay stages or a larger
+# driver (top_clock_balance.tcl), and the clk chains take the tree's order (scan_reorder.tcl).
+# Late gates are no longer moved up their branch (top_gate_balance.tcl until run 07): together
+# with the delay stages that put the registers' 95th percentile at 690.5 ps, against 646.4 ps
+# without (slow corner, placement estimates, run 08 trials).
+export GATE_BALANCE_TCL = $(FLOW_DIR)/scripts/top_after_tree.tcl
+export CLOCK_BALANCE_TOLERANCE = 12
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_STAGE_DELAY = 26
+export CLOCK_BALANCE_ROUNDS = 3
 # The trunk from the clock port to the hub at the middle of the spine.
 export TOP_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_STEP = 110
