@@ -1,6 +1,9 @@
 # Over the slices the top routes north-south on M7 alone, with no pins or cells to reach there,
-# so M7 keeps nearly all its tracks.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
+# so M7 keeps nearly all its tracks. M2 to M6 keep 85%: at 75% the spine rows at the mouths of
+# the channel between the slices (x = 190 to 210 um), where the nets to the engine strips turn
+# into the channel, held 453 gcells over capacity after 10 extra iterations and 227 after 15;
+# at 85% none were left after 8 (run 08, global routing alone on the clock-tree database).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.15
 set_global_routing_layer_adjustment M7 0.05
 
 # M7 OVER THE SLICES
