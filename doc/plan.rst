@@ -678,9 +678,9 @@ the top's chains on ``clk`` keep their lengths but take their flops in the order
 the tree from the ``clk`` port, each net's loads visited along a Hilbert curve, so that
 neighbours on a chain share their leaf or the branch above it (``scan_reorder.tcl``). Hold on
 a scan path otherwise meets the 5% timing derate on every tree stage below the branches'
-common point: on the run 07 top, neighbours whose mean arrivals differed by under 10 ps took
-2,659 hold buffers, and the top took 8,635 in all; in the tree's order it took 2,760 (trial at
-the clock-tree stage, run 08).
+common point: after the tree of run 08, with the delay stages but the chains still in their
+order by location, neighbours whose mean arrivals differed by under 10 ps took 2,659 hold
+buffers, and the top took 8,635 in all; in the tree's order it took 2,771.
 
 Inside each level the tree builder sees only registers and clock gates. The
 SRAM clock pins are taken off before it runs and each SRAM gets a tap buffer

@@ -176,3 +176,14 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - not run
      - not recorded
      - not recorded
+   * - `08 <run08_top_tree_and_routing.rst>`_
+     - phc_top
+     - 679e59d (run 07 slice)
+     - global route converged; detailed route started
+     - +0.4 ps (after repair at global route)
+     - 0 (after repair at global route)
+     - +10.0 ps (after repair at global route)
+     - 0
+     - not yet
+     - not recorded
+     - not recorded
