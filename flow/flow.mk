@@ -100,6 +100,11 @@ $(SLICE_PLACED_ODB): $(SLICE_STAMPS)/place
 	$(ORFS_SLICE) do-place
 
 # Clock tree, routing and GDS. Each stage reruns when its input database or settings change.
+# A global route written after the route stamp last changed is kept, so that a route stage that
+# stopped in detailed routing starts again there. $(1) results folder, $(2) route stamp
+keep_global_route = find $(1) -maxdepth 1 -name '5_*' ! \( -name '5_1_grt.*' -newer $(2) \) -delete; rm -f $(1)/6_*
+route_steps = $(if $(shell test $(1)/5_1_grt.odb -nt $(2) -a $(1)/5_1_grt.sdc -nt $(2) && echo kept),,do-5_1_grt) \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts_before.tcl cts_after.tcl)
 ROUTE_INPUTS =
 FINAL_INPUTS = $(FLOW_SCRIPTS)/eco.tcl
@@ -123,8 +128,8 @@ $(SLICE_STAMPS)/route: $(SLICE_RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$@,$(SLICE_RESULTS)/4_cts.odb flow/phc_slice/config.mk flow/phc_slice/backend.mk $(ROUTE_INPUTS),$(SETTINGS))
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
-	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
-	$(ORFS_SLICE) do-route
+	$(call keep_global_route,$(SLICE_RESULTS),$(SLICE_STAMPS)/route)
+	$(ORFS_SLICE) $(call route_steps,$(SLICE_RESULTS),$(SLICE_STAMPS)/route)
 	cp $@ $(SLICE_RESULTS)/5_route_drt.odb
 
 $(SLICE_STAMPS)/final: $(SLICE_RESULTS)/5_route.odb FORCE
@@ -219,7 +224,7 @@ $(TOP_PLACED_ODB): $(TOP_STAMPS)/place
 TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 
 $(TOP_STAMPS)/cts: $(TOP_PLACED_ODB) $(TOP_CTS_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(wildcard $(TOP_CTS_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_balance.tcl scan_reorder.tcl),$(SETTINGS))
+	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(wildcard $(TOP_CTS_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_balance.tcl scan_reorder.tcl top_gate_split.tcl),$(SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
@@ -229,8 +234,8 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$@,$(TOP_RESULTS)/4_cts.odb flow/phc_top/config.mk flow/phc_top/backend.mk $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/top_fastroute.tcl $(FLOW_SCRIPTS)/top_after_global_route.tcl,$(SETTINGS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(ORFS_TOP) SLICE_VIEWS=$(TOP_CTS_VIEWS) do-route
+	$(call keep_global_route,$(TOP_RESULTS),$(TOP_STAMPS)/route)
+	$(ORFS_TOP) SLICE_VIEWS=$(TOP_CTS_VIEWS) $(call route_steps,$(TOP_RESULTS),$(TOP_STAMPS)/route)
 	cp $@ $(TOP_RESULTS)/5_route_drt.odb
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/phc_slice.lef FORCE

@@ -24,6 +24,8 @@ export TOP_CTS_FLAGS = -macro_clustering_size 8 -macro_clustering_max_diameter 4
 # with the delay stages that put the registers' 95th percentile at 690.5 ps, against 646.4 ps
 # without (slow corner, placement estimates, run 08 trials).
 export GATE_BALANCE_TCL = $(FLOW_DIR)/scripts/top_after_tree.tcl
+# Clock gates with more registers than this are cloned ahead of the tree (top_gate_split.tcl).
+export GATE_SPLIT_SIZE = 64
 export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STAGE_DELAY = 26

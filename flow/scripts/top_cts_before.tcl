@@ -11,6 +11,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "top_cts_before.tcl: $gates clock gates resized to ICGx3_ASAP7_75t_L"
 
+# Large gates become several (top_gate_split.tcl).
+source [file join [file dirname [info script]] top_gate_split.tcl]
+
 source [file join [file dirname [info script]] cts_before.tcl]
 
 # TRUNK TO THE HUB
