@@ -179,11 +179,22 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `08 <run08_top_tree_and_routing.rst>`_
      - phc_top
      - 679e59d (run 07 slice)
-     - global route converged; detailed route started
+     - global route converged; detailed route stopped in its second iteration
      - +0.4 ps (after repair at global route)
      - 0 (after repair at global route)
      - +10.0 ps (after repair at global route)
      - 0
+     - 22,568 after the first iteration, 18,706 at 40% of the second
+     - not recorded
+     - not recorded
+   * - `09 <run08_top_tree_and_routing.rst>`_
+     - phc_top
+     - 679e59d (run 07 slice)
+     - tree step (large clock gates split); routing under way
+     - -4.8 ps (after the tree)
+     - not recorded
+     - +9.6 ps (after the tree)
+     - not yet
      - not yet
      - not recorded
      - not recorded

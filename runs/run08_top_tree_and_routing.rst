@@ -108,3 +108,42 @@ capacity (12.86% of M2 to M7), and the repair on its parasitics (47 minutes in a
 in ``repair_timing``) found 643 slew misses and put 935 buffers on 621 nets, took setup from
 -83.6 ps on 111 endpoints to +0.4 ps, and added 878 hold buffers for 643 hold misses, to +10.0 ps.
 Antenna repair found no violation.
+
+Detailed routing of the top's layout (M2 to M7, twelve threads) read 22,568 violations after its
+first iteration (48 minutes, 23.5 GB) and 18,706 at 40% of its second, 30 minutes in, and was
+stopped there for run 09 below. This run leaves no routed top, no GDS and no sign-off run.
+
+Clock gates split (run 09, tree step)
+-------------------------------------
+
+After the stages above, the late end of the top's registers was the packet-buffer interface's
+four large clock gates (256 to 280 registers each, at 638 to 658 ps) and three 24-register gates
+(640 to 672 ps). The tree builder builds each gated net below its gate, so a gate with a few
+hundred registers over 100 um takes a deep subtree. ``top_gate_split.tcl`` (commit 48d9910) now
+clones each gate with more than 64 registers into gates of at most 64 that lie together (in
+Hilbert order over their clock pins), placed at their centre, ahead of the tree: 40 gates became
+89. On the same placed database, at the tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - registers, slow
+     - 5th to 95th percentile
+     - hold misses, buffers
+     - setup, hold
+   * - run 08 flow (commit 4f52a5e)
+     - 557.9 to 686.7 ps, mean 592.6 ps
+     - 567.9 to 646.4 ps
+     - 999, 2,771
+     - -6.6 ps, +9.8 ps
+   * - gates split (commit 48d9910)
+     - 546.3 to 689.9 ps, mean 578.0 ps
+     - 554.1 to 617.9 ps
+     - 833, 2,585
+     - -4.8 ps, +9.6 ps
+
+The slices' registers then come at 596.0 ps against the top's 578.7 ps. Run 09 (``make
+top-final NUM_CORES=12`` at commit 48d9910, from the run 07 placement) was started on this; the
+route stage now keeps a global route written after its stamp last changed, so a stopped run
+starts again in detailed routing.

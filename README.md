@@ -26,8 +26,9 @@ still those of run 06 (RTL 9f351e4, flow ed108bb), built on the run 05 slice: `s
 `electrical`, `ir`, `macros`, `routing` and `levels` are open there. Run 08 rebuilt the top's tree
 on the run 07 slice with delay stages for early clock gates and leaves and its scan chains in the
 tree's order (hold buffers after the tree 9,642 to 2,771), and its global routing converged with
-no gcell over capacity (flow of commit 4f52a5e); its detailed routing and sign-off are not yet
-done, so the top's figures below stay those of run 06 unless run 08 is named. The design is **not
+no gcell over capacity (flow of commit 4f52a5e); its detailed routing was stopped in its second
+iteration for run 09, which also splits the large clock gates (commit 48d9910) and is on its way
+to a routed layout. The top's figures below stay those of run 06 unless run 08 or 09 is named. The design is **not
 signed off**. Every open item stands in [signoff/pending](signoff/pending) with its figure, and
 each figure below names its run in [runs/index.rst](runs/index.rst). Every figure through an SRAM
 rests on its typical-only view, so it is an estimate.
@@ -47,10 +48,10 @@ gate-level runs: the slice's assertions wait for the first reset (commit 679e59d
 |---|---|---|
 | 850 MHz (1.176 ns) at SS, setup | slice: +32.6 ps in func at SS (sign-off, extracted); top: -217.2 ps, 82 endpoints, TNS -4.48 ns (sign-off); flat across both levels: -326.8 ps, TNS -24.8 ns | 07, 06 |
 | hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +5.1 ps at FF (sign-off); top: -30.8 ps at SS, -45.6 ps at FF, 718 endpoints at FF (sign-off); flat (run 05 slice): -41.6 ps slow, -62.3 ps fast | 07, 06 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 188.1 ps at SS from the slice pin (the views; 187.6 ps in run 05), its port registers' 301.7 ps (sign-off); top on the run 07 slice after its tree: the top's registers 557.9 to 686.7 ps (95% under 646.4 ps), mean 592.6 ps, the slices' registers 597.2 ps (slow, placement estimates): not met | 07, 08 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 188.1 ps at SS from the slice pin (the views; 187.6 ps in run 05), its port registers' 301.7 ps (sign-off); top on the run 07 slice after its tree, with the large gates split: the top's registers 546.3 to 689.9 ps (5th to 95th percentile 554.1 to 617.9 ps), mean 578.0 ps, the slices' registers 596.0 ps (slow, placement estimates): not met | 07, 09 |
 | port registers within 50 ps of their mean across levels | slice sign-off: 38.2 ps at SS against 58.8 ps; top sign-off: 140.1 ps at SS, 120.9 ps at TT, 109.0 ps at FF against 58.8 ps (`eng_rsp[70]_reg` at 696 ps, mean 556 ps): not met | 07, 06 |
 | max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 17 data pins over 150 ps (worst 162.3 ps), and `scan_out[2]` without a port buffer; clock pins 41.8 ps at TT at most. Top: 802 data pins over 150 ps at SS (worst the `scan_out` ports, 883 ps); clock pins 177.6 ps at TT at 69 of 7,526 | 07, 06 |
-| hold buffers under 10% of cell area | slice 7.33% (5,485 buffers, routed); top 6.44% (7,277 buffers, routed, run 06); top on the run 07 slice: 2,771 after the tree and 878 more at global routing (run 08; 9,642 after the tree with the run 07 flow) | 07, 06, 08 |
+| hold buffers under 10% of cell area | slice 7.33% (5,485 buffers, routed); top 6.44% (7,277 buffers, routed, run 06); top on the run 07 slice: 2,771 after the tree and 878 more at global routing (run 08; 9,642 after the tree with the run 07 flow), 2,585 after the tree with the large gates split (run 09) | 07, 06, 08, 09 |
 | SLVT at most 25% of cells | slice 0.27%; top 1.07% | 07, 06 |
 | starting utilization 54% in each slice | 54.0% | 07 |
 | channels between slices at most 10 um | 9.49 um on the routed top | 06 |
@@ -98,13 +99,12 @@ What is open:
   estimates (run 06);
 - the top has no routed layout on the current slice yet: run 08 took it through its tree and a
   global routing with no gcell over capacity (M2 to M6 at 85% of their tracks; at 75% it had not
-  converged in run 07 or in run 08's trials), and its detailed routing was still running when
-  these figures were written, so every top sign-off figure here is from run 06 on the run 05
-  slice;
-- the top's tree after run 08 still spreads its registers from 557.9 to 686.7 ps (slow,
-  placement estimates): delay stages brought the early clock gates and leaves up to the mean,
-  but the late ones (the packet-buffer interface's four large gates, 256 to 280 registers each,
-  at 638 to 658 ps, and three 24-register gates at 640 to 672 ps) got only larger drivers;
+  converged in run 07 or in run 08's trials); its detailed routing read 18,706 violations in its
+  second iteration when it was stopped for run 09, so every top sign-off figure here is from
+  run 06 on the run 05 slice;
+- the top's tree still spreads its registers beyond the targets: 546.3 to 689.9 ps, the 5th to
+  95th percentiles 554.1 to 617.9 ps, with the large clock gates split (run 09 tree step, slow,
+  placement estimates);
 - the top's clock: insertion 650 to 700 ps in the engine strips and at the far end of the
   packet-buffer column against 595 ps, port-register skew 140 ps against 58.8 ps, clock-pin slew
   177.6 ps at TT; the clock enters at the southwest corner and reaches the hub after 266 ps, and
