@@ -661,8 +661,12 @@ own mean arrival, which the slice flow writes beside its views. Delay buffers
 go between the hub and the slice drivers, or ahead of the register tree's root,
 until the two means agree within half a buffer (``top_clock_branch.tcl``).
 
-The tree builder hangs each clock gate on a leaf of the register tree, so its registers
-arrive a whole subtree late, and the ungated leaves of the wide top tree spread as well (519 to
+The tree builder hangs each clock gate on a leaf of the register tree and builds the gated net
+below it on its own, so a gate's registers arrive a whole subtree late or early. At the top,
+each gate with more than 64 registers is first cloned into gates of at most 64 that lie
+together, placed at their centre (``top_gate_split.tcl``): the four large gates of the
+packet-buffer interface had come 50 to 80 ps after the mean. The gates' registers arrive a
+subtree late or early all the same, and the ungated leaves of the wide top tree spread as well (519 to
 683 ps at SS in run 07). At the top, every clock gate and every leaf buffer of the ungated tree
 whose registers' mean lies more than 12 ps before the registers' mean gets BUFx4 LVT stages
 ahead of its input, and one that lies more than 12 ps after gets its driver one size larger
