@@ -190,11 +190,11 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `09 <run08_top_tree_and_routing.rst>`_
      - phc_top
      - 679e59d (run 07 slice)
-     - tree step (large clock gates split); routing under way
+     - global route (large clock gates split); repair and detailed route under way
      - -4.8 ps (after the tree)
      - not recorded
      - +9.6 ps (after the tree)
-     - not yet
+     - 0 (before repair)
      - not yet
      - not recorded
      - not recorded

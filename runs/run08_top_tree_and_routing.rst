@@ -147,3 +147,5 @@ The slices' registers then come at 596.0 ps against the top's 578.7 ps. Run 09 (
 top-final NUM_CORES=12`` at commit 48d9910, from the run 07 placement) was started on this; the
 route stage now keeps a global route written after its stamp last changed, so a stopped run
 starts again in detailed routing.
+Its tree step gave the figures of the trial to the digit, and its global routing came out with
+no gcell over capacity (12.88% of M2 to M7) before the repair at global routing began.
