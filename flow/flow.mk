@@ -176,8 +176,8 @@ $(SLICE_PLACED_VIEWS)/phc_slice.lef: $(SLICE_STAMPS)/placed_views
 
 # Views of the slice after its own tree (4_cts) let the top's tree and routing start before the
 # slice is routed (TOP_CTS_VIEWS=$(SLICE_CTS_VIEWS)). Their registers' mean arrival is a
-# placement estimate, 85 to 120 ps over the routed slice's, so the top is balanced against the
-# routed views by default.
+# placement estimate, not matched to the routed slice's (write_views.tcl), so the top is balanced
+# against the routed views by default.
 $(SLICE_STAMPS)/cts_views: $(SLICE_RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$@,$(SLICE_RESULTS)/4_cts.odb flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc $(FLOW_SCRIPTS)/write_views.tcl,$(SETTINGS))
 

@@ -36,10 +36,18 @@ if {$stage eq "3_place"} {
   estimate_parasitics -placement
 } elseif {$stage eq "6_final"} {
   set_propagated_clock [all_clocks]
+  # extract_parasitics does not annotate the timer: its SPEF must be written and read back, as
+  # the platform's final report does. Without that the views were timed with pin loads alone:
+  # on the run 07 slice the registers' mean clock arrival read 188.1 ps at the slow corner
+  # against 267.5 ps with the SPEF read, and the worst setup slack +201.3 ps against +41.1 ps.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/views_${corner}.spef
+  write_spef $spef
+  read_spef $spef
 } else {
-  # The tree's own wire model (cts_before.tcl). With the platform's clock wire, the registers'
-  # mean read 304.6 ps here against 186.0 ps once the slice was routed and extracted.
+  # The tree's own wire model (cts_before.tcl). It was chosen when the routed views read 186.0 ps
+  # (the platform's clock wire read 304.6 ps here); with the SPEF read back the routed run 07
+  # slice reads 267.5 ps, so this stage's figure is not yet matched to the routed one.
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
