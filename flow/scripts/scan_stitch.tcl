@@ -248,6 +248,47 @@ if {$chain != $ports} {
   utl::error FLW 935 "scan_stitch: chains end at $chain, but there are $ports scan inputs"
 }
 
+# SCAN PORT BUFFERS
+# The scan ports are tied or unread in the RTL, so placement buffers none of them, and stitching
+# put each scan_out straight on its last flop's net. Each scan port gets its own buffer here:
+# sign-off's port_buffers failed on scan_out[2], whose flop sat close enough to the pin that no
+# repair buffer came between (run 07). A buffer kept from repair by dont_touch stopped
+# repair_design (RSZ-3006), so these are left free.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name]} continue
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {[$bterm getIoType] eq "OUTPUT" && $driver ne "" && [is_buffer [$driver getInst]]} continue
+  if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1 &&
+      [is_buffer [[lindex [$net getITerms] 0] getInst]]} continue
+  set inst [odb::dbInst_create $block $port_buffer "scan_port_buffer_$added"]
+  set inner [odb::dbNet_create $block "scan_port_net_$added"]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr added
+}
+utl::info FLW 937 "scan_stitch: $added scan ports buffered"
+
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [join $report \n]
 close $file
