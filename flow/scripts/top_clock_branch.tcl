@@ -8,7 +8,6 @@
 global phc_block_clock_pins phc_hub_net phc_trunk_first
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set hub_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # SLICE INSERTION DELAY
@@ -62,20 +61,30 @@ proc phc_register_mean {} {
   return [dict get $means slow]
 }
 
-# A BUFx4 stage adds about 26 ps, so the balance stops within half of that.
-set tolerance 14e-12
-set previous 0
-for {set round 0} {$round < 16} {incr round} {
+# Each round adds one delay stage, on the slices' side or ahead of the register tree, and takes
+# the buffer size whose delay brings the two closest; the balance stops when no stage brings them
+# closer or they are within the tolerance. One BUFx4 stage driving the four slice drivers added
+# 58 ps, too coarse for a 40 ps difference (trial on the run 09 placement), so every size of the
+# list below is tried.
+set delay_masters {}
+foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+  lappend delay_masters [[ord::get_db] findMaster $name]
+}
+proc phc_branch_difference {} {
   estimate_parasitics -placement
   set slices [phc_slice_arrival]
   set registers [phc_register_mean]
-  set difference [expr {$slices - $registers}]
+  return [list [expr {$slices - $registers}] $slices $registers]
+}
+set tolerance 10e-12
+for {set round 0} {$round < 8} {incr round} {
+  lassign [phc_branch_difference] difference slices registers
   puts [format "top_clock_branch.tcl: round %d, slice registers %.1f ps, top registers %.1f ps" \
     $round [expr {$slices * 1e12}] [expr {$registers * 1e12}]]
-  if {abs($difference) <= $tolerance || $previous * $difference < 0} {
+  if {abs($difference) <= $tolerance} {
     break
   }
-  set previous $difference
   if {$difference < 0} {
     # slices early: one more buffer between the hub and the slice drivers
     set source [[[lindex $slice_drivers 0] findITerm A] getNet]
@@ -84,7 +93,10 @@ for {set round 0} {$round < 16} {incr round} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $delayed
     }
-    phc_new_buffer $delay_master $source $delayed $hub_x [expr {$hub_y - (2 + $round) * $dbu}]
+    set place [list $hub_x [expr {$hub_y - (2 + $round) * $dbu}]]
+    set stage [phc_new_buffer [lindex $delay_masters 0] $source $delayed {*}$place]
+    set loads $slice_drivers
+    set undo_net $source
   } else {
     # slices late: one more buffer ahead of the register tree
     set feed [[[lindex $tree_root_loads 0] getNet] getName]
@@ -95,7 +107,43 @@ for {set round 0} {$round < 16} {incr round} {
       $iterm connect $delayed
     }
     lassign [[phc_net_driver $feed_net] getAvgXY] ok x y
-    phc_new_buffer $delay_master $feed_net $delayed [expr {$x + 2 * $dbu}] $y
+    set place [list [expr {$x + 2 * $dbu}] $y]
+    set stage [phc_new_buffer [lindex $delay_masters 0] $feed_net $delayed {*}$place]
+    set loads {}
+    set undo_net $feed_net
   }
+  set best ""
+  set best_difference $difference
+  foreach master $delay_masters {
+    $stage swapMaster $master
+    phc_fix_place $stage {*}$place
+    set trial [lindex [phc_branch_difference] 0]
+    if {abs($trial) < abs($best_difference)} {
+      set best $master
+      set best_difference $trial
+    }
+  }
+  if {$best eq ""} {
+    # no size brings them closer: the stage comes out again
+    if {[llength $loads]} {
+      foreach driver $slice_drivers {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $undo_net
+      }
+    } else {
+      foreach iterm $tree_root_loads {
+        $iterm disconnect
+        $iterm connect $undo_net
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $delayed
+    puts "top_clock_branch.tcl: no delay stage brings them closer"
+    break
+  }
+  $stage swapMaster $best
+  phc_fix_place $stage {*}$place
+  puts [format "top_clock_branch.tcl: round %d, a %s stage on the %s side" $round [$best getName] \
+    [expr {[llength $loads] ? "slices'" : "register tree's"}]]
 }
 global_connect
