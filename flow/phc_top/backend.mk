@@ -33,6 +33,10 @@ export CLOCK_BALANCE_ROUNDS = 3
 # The trunk from the clock port to the hub at the middle of the spine.
 export TOP_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_STEP = 110
+# The engine strips' clock sinks in tiles of this width (um), each with at least this many sinks,
+# are fed from the hub on their own nets (top_cts_before.tcl, top_strip_balance.tcl).
+export TOP_STRIP_TILE = 130
+export TOP_STRIP_MIN_SINKS = 8
 
 # ROUTING
 # The slices stand in for global routing as a copy with their timing views (top_fastroute.tcl), so

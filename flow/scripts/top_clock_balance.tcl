@@ -213,6 +213,9 @@ proc phc_balance_pass {label pins units target tolerance stage_delay} {
   return [expr {$delayed + $eased + $sized}]
 }
 
+# The strip tiles first, each as a whole (top_strip_balance.tcl).
+source [file join [file dirname [info script]] top_strip_balance.tcl]
+
 set target [phc_mean [dict values [phc_register_arrivals]]]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set changes [phc_balance_pass "round $round, leaves" $leaf_units $units $target $tolerance $stage_delay]

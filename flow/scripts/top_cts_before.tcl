@@ -169,8 +169,121 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 set phc_hub_net $net
 puts "top_cts_before.tcl: trunk of $stages buffers to the hub at ([expr {$hub_x / $dbu}], [expr {$hub_y / $dbu}]) um"
 
-# On along the spine to the middle of the sinks' extent (registers, clock gates and SRAMs), where
-# the register tree's root comes closest to its farthest sinks.
+# STRIP FEEDERS
+# The engine strips run the die's whole width along its north and south edges, 130 to 160 um from
+# the spine, and the packet-buffer column reaches as far from it at the east end. Built from the
+# register tree's root on the spine, the tree reached the strips' ends 50 to 75 ps after the
+# spine's registers, and 150 of the 217 registers over 640 ps were ungated strip registers, most
+# of them the engines' response registers, which are port registers (run 10 trial). With the
+# strips fed on their own, the column's far ends were the latest: the tree's last branch point
+# for the column's south end stood on the spine, and one unbuffered leaf wire of about 145 um
+# took 215 ps to 20 refill-data registers, which came at 767 ps (run 11 trial, derated).
+# Every clock sink north or south of the spine band (between the two rows of slices) is
+# therefore taken off the register tree: the strips are cut into tiles of TOP_STRIP_TILE um along
+# x, the column's parts north and south of the spine are a tile each, and each tile with at least
+# TOP_STRIP_MIN_SINKS sinks gets its own clock net, fed from the hub by a chain of trunk buffers
+# (one every TOP_TRUNK_STEP um at most) that ends at the tile's middle: up or down the channel
+# between the slices and then along the strip, or along the spine and then up or down the
+# column. The tree builder then builds each tile's tree, and top_strip_balance.tcl delays
+# each tile to the registers' mean.
+global phc_strip_nets
+set phc_strip_nets {}
+set spine_low ""
+set spine_high ""
+set slices_east ""
+foreach entry $phc_block_clock_pins {
+  set box [[$block findInst [lindex $entry 0]] getBBox]
+  if {$slices_east eq "" || [$box xMax] > $slices_east} {
+    set slices_east [$box xMax]
+  }
+  if {([$box yMin] + [$box yMax]) / 2.0 < $hub_y} {
+    # a lower slice: the spine band starts above it
+    if {$spine_low eq "" || [$box yMax] > $spine_low} {
+      set spine_low [$box yMax]
+    }
+  } elseif {$spine_high eq "" || [$box yMin] < $spine_high} {
+    set spine_high [$box yMin]
+  }
+}
+if {$spine_low eq "" || $spine_high eq ""} {
+  error "top_cts_before.tcl: no slices on both sides of the hub"
+}
+set tile [expr {$::env(TOP_STRIP_TILE) * $dbu}]
+set feed_limit [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
+set core_x0 [[$block getCoreArea] xMin]
+set tiles [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] ok x y
+  if {$y > $spine_high} {
+    set side north
+  } elseif {$y < $spine_low} {
+    set side south
+  } else {
+    continue
+  }
+  if {$x >= $slices_east} {
+    set column column
+  } else {
+    set column [expr {int(($x - $core_x0) / $tile)}]
+  }
+  dict lappend tiles [list $side $column] $iterm
+}
+set strip_sinks {}
+foreach key [lsort [dict keys $tiles]] {
+  set members [dict get $tiles $key]
+  if {[llength $members] < $::env(TOP_STRIP_MIN_SINKS)} {
+    continue
+  }
+  lassign $key side column
+  set tile_x 0.0
+  set tile_y 0.0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] ok x y
+    set tile_x [expr {$tile_x + $x / double([llength $members])}]
+    set tile_y [expr {$tile_y + $y / double([llength $members])}]
+  }
+  # The strips: up or down the channel from the hub, then along the strip. The column: along the
+  # spine, then up or down the column.
+  set rise [expr {abs($tile_y - $hub_y)}]
+  set run [expr {abs($tile_x - $hub_x)}]
+  set length [expr {$rise + $run}]
+  set stages [expr {max(1, int(ceil($length / double($feed_limit))))}]
+  set feed_step [expr {$length / double($stages)}]
+  set net $phc_hub_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$stage * $feed_step}]
+    set rise_sign [expr {$tile_y > $hub_y ? 1 : -1}]
+    set run_sign [expr {$tile_x > $hub_x ? 1 : -1}]
+    if {$column ne "column" && $along <= $rise} {
+      set x $hub_x
+      set y [expr {$hub_y + $rise_sign * $along}]
+    } elseif {$column ne "column"} {
+      set x [expr {$hub_x + $run_sign * ($along - $rise)}]
+      set y $tile_y
+    } elseif {$along <= $run} {
+      set x [expr {$hub_x + $run_sign * $along}]
+      set y $hub_y
+    } else {
+      set x $tile_x
+      set y [expr {$hub_y + $rise_sign * ($along - $run)}]
+    }
+    set next [phc_new_net [format "clk_strip_%s_%s_%d" $side $column $stage]]
+    phc_new_buffer $trunk_master $net $next $x $y
+    set net $next
+  }
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+    lappend strip_sinks $iterm
+  }
+  lappend phc_strip_nets [$net getName]
+  puts [format "top_cts_before.tcl: %s strip tile %s, %d sinks at (%.1f, %.1f) um, fed by %d buffers" \
+    $side $column [llength $members] [expr {$tile_x / $dbu}] [expr {$tile_y / $dbu}] $stages]
+}
+set sinks [lmap iterm $sinks {expr {[lsearch -exact $strip_sinks $iterm] >= 0 ? [continue] : $iterm}}]
+
+# On along the spine to the middle of the other sinks' extent (registers, clock gates and SRAMs),
+# where the register tree's root comes closest to its farthest sinks.
 set sink_low ""
 set sink_high ""
 foreach iterm $sinks {
@@ -186,7 +299,10 @@ set sink_x [expr {($sink_low + $sink_high) / 2.0}]
 set step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
 set spine [expr {abs($sink_x - $hub_x)}]
 set spine_stages [expr {int(round($spine / double($step)))}]
-if {$spine_stages == 0 && $spine > $step / 4} {
+set net $phc_hub_net
+# At least one stage when strip feeders hang on the hub, so that the register tree is built on a
+# net of its own and not on the feeders' inputs.
+if {$spine_stages == 0 && ($spine > $step / 4 || [llength $phc_strip_nets])} {
   set spine_stages 1
 }
 for {set stage 1} {$stage <= $spine_stages} {incr stage} {
@@ -205,7 +321,7 @@ puts "top_cts_before.tcl: $spine_stages more along the spine to the middle of th
 
 # The tree is built only for the listed nets: the trunk's end, the register clock and every gated
 # clock.
-set clock_nets [list [$phc_tree_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+set clock_nets [list [$phc_tree_net getName] [[[$block findBTerm reg_clk] getNet] getName] {*}$phc_strip_nets]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
