@@ -107,7 +107,7 @@ route_steps = $(if $(shell test $(1)/5_1_grt.odb -nt $(2) -a $(1)/5_1_grt.sdc -n
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts_before.tcl cts_after.tcl)
 ROUTE_INPUTS =
-FINAL_INPUTS = $(FLOW_SCRIPTS)/eco.tcl
+FINAL_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/vt_eco.tcl
 
 # ECO
 # The routed database (kept as 5_route_drt.odb) can be repaired against extracted parasitics and
@@ -116,6 +116,13 @@ FINAL_INPUTS = $(FLOW_SCRIPTS)/eco.tcl
 # up every net again (952,101 violations ten minutes into its first iteration, run 05).
 ECO_LEVELS ?=
 ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_LEVELS=$(ECO_LEVELS)
+
+# FLAVOR ECO
+# On the routed database of each level, the driver of every data pin whose slew on extracted
+# parasitics is over VT_ECO_SLEW_LIMIT (ps; the SDC's 150 ps less a margin for sign-off's own
+# extraction) takes its next faster threshold-voltage flavor in place, which needs no new wires
+# (vt_eco.tcl). On the run 10 slice: 20 drivers, and the 2 pins over 150 ps passed.
+VT_ECO_SETTINGS = VT_ECO_SLEW_LIMIT=140
 
 $(SLICE_STAMPS)/cts: $(SLICE_PLACED_ODB) FORCE
 	$(call write_stamp,$@,$(SLICE_PLACED_ODB) flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc $(CTS_INPUTS),$(SETTINGS))
@@ -133,7 +140,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
 	cp $@ $(SLICE_RESULTS)/5_route_drt.odb
 
 $(SLICE_STAMPS)/final: $(SLICE_RESULTS)/5_route.odb FORCE
-	$(call write_stamp,$@,$(SLICE_RESULTS)/5_route_drt.odb flow/phc_slice/config.mk flow/phc_slice/backend.mk $(FINAL_INPUTS),$(SETTINGS) $(ECO_SETTINGS))
+	$(call write_stamp,$@,$(SLICE_RESULTS)/5_route_drt.odb flow/phc_slice/config.mk flow/phc_slice/backend.mk $(FINAL_INPUTS),$(SETTINGS) $(ECO_SETTINGS) $(VT_ECO_SETTINGS))
 
 $(SLICE_FINAL_ODB): $(SLICE_STAMPS)/final
 	rm -f $(SLICE_RESULTS)/6_* $(SLICE_RESULTS)/5_4_eco.done
@@ -142,6 +149,7 @@ $(SLICE_FINAL_ODB): $(SLICE_STAMPS)/final
 	  $(ORFS_SLICE) $(ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -f $(SLICE_RESULTS)/5_4_eco.done; \
 	fi
+	$(ORFS_SLICE) $(VT_ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
 	$(ORFS_SLICE) do-finish
 	$(ORFS_SLICE) do-gds
 
@@ -176,8 +184,8 @@ $(SLICE_PLACED_VIEWS)/phc_slice.lef: $(SLICE_STAMPS)/placed_views
 
 # Views of the slice after its own tree (4_cts) let the top's tree and routing start before the
 # slice is routed (TOP_CTS_VIEWS=$(SLICE_CTS_VIEWS)). Their registers' mean arrival is a
-# placement estimate, not matched to the routed slice's (write_views.tcl), so the top is balanced
-# against the routed views by default.
+# placement estimate, within 2 ps of the routed slice's on run 10 (write_views.tcl); the top is
+# still balanced against the routed views by default, whose arcs carry the extracted wires.
 $(SLICE_STAMPS)/cts_views: $(SLICE_RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$@,$(SLICE_RESULTS)/4_cts.odb flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc $(FLOW_SCRIPTS)/write_views.tcl,$(SETTINGS))
 
@@ -239,7 +247,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	cp $@ $(TOP_RESULTS)/5_route_drt.odb
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_RESULTS)/5_route_drt.odb $(wildcard $(SLICE_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk $(FINAL_INPUTS),$(SETTINGS) $(ECO_SETTINGS))
+	$(call write_stamp,$@,$(TOP_RESULTS)/5_route_drt.odb $(wildcard $(SLICE_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk $(FINAL_INPUTS),$(SETTINGS) $(ECO_SETTINGS) $(VT_ECO_SETTINGS))
 
 # The ECO at the top times the slices with their routed views.
 $(TOP_FINAL_ODB): $(TOP_STAMPS)/final
@@ -249,6 +257,7 @@ $(TOP_FINAL_ODB): $(TOP_STAMPS)/final
 	  $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) $(ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -f $(TOP_RESULTS)/5_4_eco.done; \
 	fi
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) $(VT_ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-finish
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-gds
 

@@ -45,9 +45,9 @@ if {$stage eq "3_place"} {
   write_spef $spef
   read_spef $spef
 } else {
-  # The tree's own wire model (cts_before.tcl). It was chosen when the routed views read 186.0 ps
-  # (the platform's clock wire read 304.6 ps here); with the SPEF read back the routed run 07
-  # slice reads 267.5 ps, so this stage's figure is not yet matched to the routed one.
+  # The tree's own wire model (cts_before.tcl). On the run 10 slice these views read the
+  # registers' mean clock arrival at 271.9, 205.4 and 167.3 ps (slow, typical, fast), and the
+  # routed views with their SPEF at 272.8, 206.8 and 169.2 ps.
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
