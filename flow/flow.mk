@@ -107,7 +107,7 @@ route_steps = $(if $(shell test $(1)/5_1_grt.odb -nt $(2) -a $(1)/5_1_grt.sdc -n
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts_before.tcl cts_after.tcl)
 ROUTE_INPUTS =
-FINAL_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/vt_eco.tcl
+FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl vt_eco.tcl vt_eco_apply.tcl)
 
 # ECO
 # The routed database (kept as 5_route_drt.odb) can be repaired against extracted parasitics and
@@ -121,7 +121,8 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_LEVEL
 # On the routed database of each level, the driver of every data pin whose slew on extracted
 # parasitics is over VT_ECO_SLEW_LIMIT (ps; the SDC's 150 ps less a margin for sign-off's own
 # extraction) takes its next faster threshold-voltage flavor in place, which needs no new wires
-# (vt_eco.tcl). On the run 10 slice: 20 drivers, and the 2 pins over 150 ps passed.
+# (vt_eco.tcl chooses on extracted parasitics, vt_eco_apply.tcl swaps on the database as routed).
+# On the run 10 slice: 20 drivers, and the 2 pins over 150 ps passed.
 VT_ECO_SETTINGS = VT_ECO_SLEW_LIMIT=140
 
 $(SLICE_STAMPS)/cts: $(SLICE_PLACED_ODB) FORCE
@@ -150,6 +151,7 @@ $(SLICE_FINAL_ODB): $(SLICE_STAMPS)/final
 	  test -f $(SLICE_RESULTS)/5_4_eco.done; \
 	fi
 	$(ORFS_SLICE) $(VT_ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
+	$(ORFS_SLICE) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_eco_apply run
 	$(ORFS_SLICE) do-finish
 	$(ORFS_SLICE) do-gds
 
@@ -258,6 +260,7 @@ $(TOP_FINAL_ODB): $(TOP_STAMPS)/final
 	  test -f $(TOP_RESULTS)/5_4_eco.done; \
 	fi
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) $(VT_ECO_SETTINGS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
+	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_eco_apply run
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-finish
 	$(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS) do-gds
 

@@ -1,6 +1,10 @@
-# FLAVOR ECO ON THE ROUTED DATABASE
-# Sourced as a stage of its own between detailed routing and fill (flow.mk). Reads and writes
-# RESULTS_DIR/5_route.odb.
+# FLAVOR ECO ON THE ROUTED DATABASE, THE CHOICE
+# Run as a stage of its own between detailed routing and fill (flow.mk). Reads
+# RESULTS_DIR/5_route.odb and writes the swaps to RESULTS_DIR/5_5_vt_eco.swaps, which
+# vt_eco_apply.tcl then makes on a database read afresh: extract_parasitics rewrites the routed
+# wires of the database it runs on (on the run 10 slice a DEF written after it held 717 RECT
+# patches against 62,550 before), and a database written after it lost 7 M2 shapes in its GDS
+# (sign-off lvs, gds/wires).
 #
 # Repair at global routing holds data slew to 120 ps, yet extraction reads a few pins a little
 # over the SDC's 150 ps: on the run 10 slice, _53764_/ENA at 153.5 ps and _47560_/B at 151.4 ps
@@ -70,6 +74,7 @@ proc phc_faster {master} {
 }
 
 phc_vt_report "before the swap"
+set ::phc_swaps {}
 set swapped 0
 for {set round 0} {$round < 2} {incr round} {
   set drivers [dict create]
@@ -93,6 +98,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     puts "vt_eco.tcl: round $round, $name [$master getName] to [$faster getName] (drives $pin)"
     $inst swapMaster $faster
+    lappend ::phc_swaps [list [$inst getName] [$faster getName]]
     incr changed
   }
   incr swapped $changed
@@ -101,4 +107,10 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 phc_vt_report "after swapping $swapped drivers"
-write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The swaps in order, one "instance master" a line; a driver swapped twice comes twice.
+set handle [open $::env(RESULTS_DIR)/5_5_vt_eco.swaps w]
+foreach entry $::phc_swaps {
+  puts $handle $entry
+}
+close $handle
