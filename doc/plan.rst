@@ -705,14 +705,14 @@ Targets at every corner:
 ``reg_clk`` enters on the west edge and clocks only the small ``reg_clk`` side
 of the register port.
 
-Run 05 measured a slice mean arrival of 187.6 ps from its pin with extracted
-parasitics. At the top the trunk reaches the hub after about 270 ps at SS, and
-the tree from the hub to the top's registers takes about 300 ps more
-(placement estimates). Balanced against the slices, the means of both levels
-came to 566 and 596 ps, with the registers in the engine strips near 700 ps.
-Only one clock gate had its registers over 30 ps late, so the strips are late
-through the length of their branches, not through their gates. The insertion
-target is therefore not met yet (run 03 compares three trees).
+The routed slice's registers arrive 272.8 ps after its pin on average at SS
+(run 10, with the extracted parasitics read back; the 187.6 ps of run 05 had
+been read without them). At the top the trunk reaches the hub after about
+250 ps at SS, and the tree from the hub to the top's registers takes about
+300 ps more (placement estimates). The engine strips and the packet-buffer
+column's far ends, 130 to 160 um from the spine, get their own feeders from
+the hub and are balanced to the registers' mean (run 11). The insertion target
+is therefore not met yet (run 03 compares three trees, run 11 the feeders).
 
 Power grid and IR drop
 ----------------------

@@ -190,11 +190,33 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `09 <run08_top_tree_and_routing.rst>`_
      - phc_top
      - 679e59d (run 07 slice)
-     - global route (large clock gates split); repair and detailed route under way
-     - -4.8 ps (after the tree)
+     - global route and its repair (large clock gates split); detailed route lost with the build folder in its second iteration
+     - +23 ps (after repair at global route; slice pins on the run 07 views, optimistic)
      - not recorded
-     - +9.6 ps (after the tree)
-     - 0 (before repair)
+     - +10.0 ps (after repair at global route)
+     - 0
+     - 26,468 after the first iteration, 15,984 at 50% of the second
+     - not recorded
+     - not recorded
+   * - `10 <run10_slice_views.rst>`_
+     - phc_slice
+     - 679e59d
+     - GDS and sign-off (open: clocks)
+     - +6.4 ps (func, SS, sign-off)
+     - 0
+     - +6.5 ps (FF, every mode)
+     - 0
+     - 0 (router and deck)
+     - 38,880
+     - 5,467 um2
+   * - `11 <run11_top_strip_feeders.rst>`_
+     - phc_top
+     - 679e59d (run 10 slice)
+     - global route and its repair; detailed route started, not finished
+     - +0.2 ps (after repair at global route)
+     - not recorded
+     - +10.0 ps (after repair at global route)
+     - 0
      - not yet
      - not recorded
      - not recorded

@@ -149,3 +149,10 @@ route stage now keeps a global route written after its stamp last changed, so a 
 starts again in detailed routing.
 Its tree step gave the figures of the trial to the digit, and its global routing came out with
 no gcell over capacity (12.88% of M2 to M7) before the repair at global routing began.
+
+The repair at global routing then added 900 buffers for slew and 646 for hold, and left setup at
++23 ps and hold at +10.0 ps (placement estimates at the tree, global-route parasitics after; the
+slice pins timed on the run 07 views, which were written without parasitics and are optimistic,
+see run 10). Detailed routing read 26,468 violations after its first iteration and 15,984 at 50%
+of its second when the build folder was lost, so run 09 has no routed layout. Its tree has
+since been replaced (runs 10 and 11), so it was not resumed.

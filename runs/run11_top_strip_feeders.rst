@@ -1,0 +1,159 @@
+Run 11: the top's strips and the column's far ends fed from the hub, on the run 10 slice
+=========================================================================================
+
+The RTL of commit 679e59d (unchanged since run 07). The trials ran on a trial database of their
+own; run 11 itself is the top built from its floorplan on the routed run 10 slice, at the flow of
+commit 6cab2a7, whose top stages are those of 553966e. Every figure through an SRAM rests on its typical-only view with a 10% derate,
+so it is an estimate.
+
+Trial database
+--------------
+
+The top was floorplanned and placed in a build folder of its own against the views of the
+placed run 10 slice (``TOP_FLOORPLAN_VIEWS``), while the slice was routed, and its tree step
+was run on the views of the slice after its own tree (``TOP_CTS_VIEWS``; registers' mean clock
+arrival 271.9 ps slow, 205.4 ps typical, 167.3 ps fast). Placement took 27 minutes on four
+threads and each tree step about 28 minutes on three. Figures are at the slow corner on placement
+estimates, read after the tree step's repair, with the late derate of 1.05 (clock arrivals at the
+top's clk registers, not the slices' pins or SRAMs; port registers as the project's port-register
+check defines them, at the top's functional ports only).
+
+Trial A: the strips fed from the hub
+------------------------------------
+
+Every clock sink north or south of the slices was cut into tiles of 130 um along x; each tile with
+at least 8 sinks got its own clock net, fed from the hub by trunk buffers (BUFx24, one every
+110 um at most) up the channel between the slices and along the strip, and each tile was
+balanced as a whole to the registers' mean by delay stages ahead of its last feeder
+(``top_strip_balance.tcl``), before the gates and leaves. Five tiles, 175 sinks, came at 406 to
+506 ps and were brought to 552 to 583 ps against a target of 577 ps in three rounds. The strips'
+registers then came at 612 to 621 ps on average (derated), inside the spread of the spine.
+
+The latest registers were then the packet-buffer column's far ends: 152 registers south of the
+spine in the column at 709 to 769 ps, nearly all of them port registers (``refill_wdata``). Their
+clock path, from the tree's trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place (um)
+     - arrival (ps, derated)
+   * - ``clkbuf_0`` of the register tree (root)
+     - (265.0, 169.2)
+     - 364.4
+   * - third-level branch ``clkbuf_3_5_0``
+     - (484.7, 151.6)
+     - 552.3
+   * - leaf ``clkbuf_leaf_86``, 20 registers
+     - (516.1, 37.7)
+     - 767.0
+
+The tree builder's last branch point for the column's south end stood on the spine, and the leaf
+wire of about 145 um from it had no repeater: 215 ps on one wire. The north end had the same shape
+(a leaf 120 um from its branch, with two repair buffers on the wire).
+
+Trial B: the column's parts north and south of the spine too
+------------------------------------------------------------
+
+The tiles now take every sink north or south of the spine band (between the two rows of
+slices): the strips in tiles of 130 um, and the column's part north of the spine and its part
+south of it as a tile each, fed along the spine and then up or down the column (commit 553966e).
+Seven tiles: the strips' at 549 to 577 ps after balancing, the column's two at 622 ps (493
+registers) and 603 ps (169 registers) against a target of 569 ps. Their four feeders and their own
+trees leave them late, and a late tile has no stage to give back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step on the trial placement
+     - top registers (derated): mean, 5th to 95th percentile, latest
+     - port registers (2,092): earliest to latest, outside 50 ps of their mean
+     - setup, hold after the tree; hold buffers
+   * - trial A (strips)
+     - 633.9 ps; 607.2 to 678.8 ps; 769.0 ps
+     - 588.2 to 769.0 ps (180.7 ps); 201, all late
+     - not kept
+   * - trial B (strips and the column's ends, the flow)
+     - 636.0 ps; 610.4 to 682.3 ps; 692.6 ps
+     - 603.7 to 674.3 ps (70.6 ps); none
+     - -5.0 ps, +9.8 ps; 3,672
+
+Without derating, the balance step reads the registers at 552.5 to 638.8 ps in trial B, against
+551.2 to 715.1 ps in trial A. The earliest top register is still at 601.5 ps derated: insertion at
+most 595 ps stays out of reach on this floorplan, since the trunk takes about 250 ps to the hub
+and every tree below it about 300 ps more. The latest registers of trial B are the column's
+northern tile (``u_pb_if.u_read.row_order``, 692.6 ps).
+
+The trials' hold buffers (3,672 after the tree) are more than run 09's 2,585 on its own
+placement; the trial database's placement and slice views differ from the flow's, so the
+figure is judged on run 11 itself.
+
+Run 11
+------
+
+``make top-final NUM_CORES=10`` from the floorplan at commit 6cab2a7 (the top's stages equal
+those of 553966e), on the routed run 10 slice's views (registers' mean clock arrival 272.8 ps
+slow), in a second work tree with its own build folder. Floorplan and placement took about
+28 minutes and the tree step 17.
+
+.. image:: pictures/phc_top_placed.png
+   :alt: Placed top of run 11: the four slices, the spine between them with most of the logic, the packet-buffer column and its two staging SRAMs at the east end
+
+The tree step put the seven tiles' sinks on their feeders (15, 27 and 170 sinks north, 63, 54
+and 170 south, the column's two parts 170 each; 1,210 sinks stayed on the register tree), and
+balanced the registers to 563.8 to 657.0 ps, mean 595.3 ps (slow, placement estimates, not
+derated; the 5th and 95th percentiles 572.0 and 630.3 ps). The slices' branch took one BUFx16f
+stage, after which the slices' registers came at 598.7 ps against the top's 596.6 ps. The repair
+after the tree added 3,605 hold buffers and left setup at -4.1 ps and hold at +9.7 ps.
+
+Read from the tree's database with the probe of the trials (derated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree (slow, placement estimates, derated)
+     - run 11
+   * - top registers: mean, 5th to 95th percentile, latest
+     - 638.6 ps; 612.8 to 674.7 ps; 702.6 ps (``u_pb_if.u_read.queued_line[3][33]_reg``, on the spine at x = 57.6 um)
+   * - top port registers (2,092): earliest to latest, outside 50 ps of their mean
+     - 601.3 to 671.1 ps (69.7 ps), mean 630.9 ps; none
+   * - the slices' clock pins
+     - 343.6 to 346.0 ps
+
+The floorplan check (``make floorplan-check FLOORPLAN_CHECK_LEVELS=phc_top``) on the run 11
+placement passes every rule but ``scan_chains``, which stays open on its pending row (16 of the
+24 chains are the slices' chains of 1,642 flops against about 1,600): no cell within 1 um of a macro, 1,579 ports on their sides, 7,526 scan
+flops and none plain, and the longest rail run without a via 5.4 um against 12 um (the rule that
+the run 06 top failed).
+
+Global routing converged at once with no gcell over capacity (12.80% of M2 to M7). The repair at
+global routing added 796 buffers in 543 nets for slew, took 102 setup misses (worst -15.2 ps,
+TNS -148.6 ps on global-route parasitics) to +0.2 ps, and added 386 hold buffers for hold at
++10.0 ps; the stage took 40 minutes. Detailed routing was started on this database
+(``5_1_grt.odb``, which the route stage keeps) and has not finished, so run 11 has no routed
+layout and no sign-off figures yet.
+
+Read on global-route parasitics (``estimate_parasitics -global_routing``, which follows the
+layers of each route rather than the tree's M5 wire model; derated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow)
+     - after the tree (placement estimates)
+     - at global route
+   * - top registers: mean, 5th to 95th percentile, latest
+     - 638.6 ps; 612.8 to 674.7 ps; 702.6 ps
+     - 665.3 ps; 636.0 to 704.7 ps; 730.4 ps
+   * - top port registers (2,092): earliest to latest, outside 50 ps of their mean
+     - 601.3 to 671.1 ps; none
+     - 616.3 to 718.3 ps (102.0 ps); 10, all late
+   * - the slices' clock pins
+     - 343.6 to 346.0 ps
+     - 367.7 to 372.4 ps
+
+The ten late port registers all lie at the spine's east end in the packet-buffer column (x = 455
+to 513 um, ``pb_wr_data`` and ``u_pb_if.refill_wdata``), about 250 um from the register tree's
+root at x = 262.8 um. Feeding that part of the spine like the column's ends is the next step for
+the tree; it is not made.
