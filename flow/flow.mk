@@ -217,8 +217,12 @@ $(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
 
 TOP_FLOORPLAN_VIEWS ?= $(SLICE_VIEWS)
 
+# The floorplan, placement and tree read the slice's LEF, Liberty and clock arrival files; its GDS
+# is read only when the top's GDS is merged, so a new slice GDS reruns only the final stage.
+timing_views = $(filter-out %.gds,$(wildcard $(1)/*))
+
 $(TOP_STAMPS)/floorplan: $(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_SYNTH_NETLIST) $(wildcard $(TOP_FLOORPLAN_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/top_outline.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl,$(SETTINGS))
+	$(call write_stamp,$@,$(TOP_SYNTH_NETLIST) $(call timing_views,$(TOP_FLOORPLAN_VIEWS)) flow/phc_top/config.mk flow/phc_top/phc_top.sdc $(FLOORPLAN_INPUTS) $(FLOW_SCRIPTS)/top_outline.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl,$(SETTINGS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
@@ -234,7 +238,7 @@ $(TOP_PLACED_ODB): $(TOP_STAMPS)/place
 TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 
 $(TOP_STAMPS)/cts: $(TOP_PLACED_ODB) $(TOP_CTS_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(wildcard $(TOP_CTS_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_balance.tcl top_strip_balance.tcl scan_reorder.tcl top_gate_split.tcl),$(SETTINGS))
+	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(call timing_views,$(TOP_CTS_VIEWS)) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_balance.tcl top_strip_balance.tcl scan_reorder.tcl top_gate_split.tcl),$(SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
