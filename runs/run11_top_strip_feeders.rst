@@ -155,5 +155,36 @@ layers of each route rather than the tree's M5 wire model; derated):
 
 The ten late port registers all lie at the spine's east end in the packet-buffer column (x = 455
 to 513 um, ``pb_wr_data`` and ``u_pb_if.refill_wdata``), about 250 um from the register tree's
-root at x = 262.8 um. Feeding that part of the spine like the column's ends is the next step for
-the tree; it is not made.
+root at x = 262.8 um. Trial C fed that part of the spine like the column's ends.
+
+Trial C: the column's part beside the spine too
+-----------------------------------------------
+
+On the run 11 placement (its own tree step, in the second work tree, with
+``top_cts_before.tcl`` taking every sink east of the slices off the register tree as one more
+tile, 404 sinks fed by three trunk buffers along the spine), the register tree's root moved to
+the hub (x = 190.7 um, 806 sinks left on it). Its registers came much earlier, and the three
+column tiles could not follow: they came at 587, 594 and 624 ps against a target of 543 ps after
+the tile balance (not derated), and the slices' branch found no stage that brought the slices'
+590.4 ps and the top's 562.4 ps closer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree (slow, placement estimates, derated)
+     - run 11
+     - trial C
+   * - top registers: mean, 5th to 95th percentile, range
+     - 638.6 ps; 612.8 to 674.7 ps; 601.3 to 702.6 ps
+     - 600.8 ps; 567.0 to 687.6 ps; 558.6 to 699.6 ps (4,868 of 7,471 at or under 595 ps)
+   * - top port registers: earliest to latest, outside 50 ps of their mean
+     - 601.3 to 671.1 ps; none
+     - 563.7 to 655.7 ps; 153, all late, in the column
+   * - setup, hold after the tree; hold buffers
+     - -4.1 ps, +9.7 ps; 3,605
+     - -8.8 ps, +9.3 ps; 3,415
+
+The column lies about 270 um further from the clock port at the southwest corner than the hub
+does, so its registers cannot come as early as the spine's without moving where the clock enters.
+Trial C breaks the port registers' window and leaves the slices 28 ps after the top, so it was
+not kept; it was stopped before global routing. Run 11's tree stays the flow's.

@@ -122,7 +122,10 @@ What is open:
   on their own nets, and its top port registers came within 69.7 ps of each other after the tree,
   none outside 50 ps of their mean (placement estimates); on global-route parasitics 10 lie over
   it, all at the spine's east end in the packet-buffer column, 250 um from the register tree's
-  root; not yet judged on a routed top;
+  root. A trial that fed that part too brought 4,868 of the 7,471 top registers to 595 ps or
+  less, but the column's tiles then came 45 to 80 ps after the rest and 153 port registers fell
+  outside the window, so it was not kept: the column lies about 270 um further from the clock
+  port than the hub (run 11). Not yet judged on a routed top;
 - the top's `electrical` (802 data pins over 150 ps at SS), `ir` (7.34% on VSS against 1.5%, from
   one row's rail without vias, the grid since mended) and `routing` (one M6 short at a slice
   edge) (run 06);
