@@ -140,7 +140,7 @@ What is open:
   `clknet_4_15__leaf__29320_`, whose route detours over 88.3 um (51.8 um on M3, about 3.0 kohm
   extracted) to loads about 25 um from its BUFx12, which has 28.3 ps at its output: the wire
   makes the slew. The floorplan sets global routing's clock layers to M4 to M6 (the platform's
-  setting), yet half the route lies on M3, and the global route's own guide already takes this
+  setting), yet most of the route lies on M3, and the global route's own guide already takes this
   path; an incremental reroute of the net on the routed slice went
   through the router's whole first iteration again and was stopped (run 10);
 - the slice's hold at FF is +6.5 ps on its own; flat timing across both levels has not yet been
