@@ -18,11 +18,10 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 
 # ROUTING
-# Clock leaves at double width and spacing (clock_leaf_ndr.tcl): the global router holds only the
-# tree's upper nets to the clock layers, and one leaf of the run 10 slice ran round an SRAM's
-# corner on M3 to 73.8 ps at its pins (TT) against sign-off's 60 ps. On the run 10 tree at global
-# route that leaf then went straight, and the worst clock pin read 37.2 ps at TT against 50.9 ps
-# without the rule (estimates).
+# Clock leaves at double spacing, at the layer's own width (clock_leaf_ndr.tcl): one leaf of the
+# run 10 slice ran round an SRAM's corner on M3 to 73.8 ps at its pins (TT) against sign-off's
+# 60 ps. A double-width rule (run 12) broke the kit's width tables and detailed routing did not
+# converge (16,769 violations when stopped); double spacing keeps the width legal.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_leaf_ndr.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
