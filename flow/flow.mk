@@ -240,7 +240,7 @@ $(TOP_PLACED_ODB): $(TOP_STAMPS)/place
 TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 
 $(TOP_STAMPS)/cts: $(TOP_PLACED_ODB) $(TOP_CTS_VIEWS)/phc_slice.lef FORCE
-	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(call timing_views,$(TOP_CTS_VIEWS)) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_balance.tcl top_strip_balance.tcl scan_reorder.tcl top_gate_split.tcl),$(SETTINGS))
+	$(call write_stamp,$@,$(TOP_PLACED_ODB) $(call timing_views,$(TOP_CTS_VIEWS)) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc $(CTS_INPUTS) $(FLOW_SCRIPTS)/top_clock_branch.tcl $(FLOW_SCRIPTS)/top_cts_before.tcl $(addprefix $(FLOW_SCRIPTS)/,top_after_tree.tcl top_clock_split.tcl top_clock_balance.tcl top_strip_balance.tcl scan_reorder.tcl top_gate_split.tcl),$(SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*

@@ -32,6 +32,11 @@ export TOP_CTS_FLAGS = -macro_clustering_size 8 -macro_clustering_max_diameter 4
 export GATE_BALANCE_TCL = $(FLOW_DIR)/scripts/top_after_tree.tcl
 # Clock gates with more registers than this are cloned ahead of the tree (top_gate_split.tcl).
 export GATE_SPLIT_SIZE = 64
+# Clock loads more than CLOCK_SPLIT_REACH um from their driver get a buffer for each group of
+# them within CLOCK_SPLIT_RADIUS um (top_clock_split.tcl).
+export CLOCK_SPLIT_REACH = 50
+export CLOCK_SPLIT_RADIUS = 25
+export CLOCK_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STAGE_DELAY = 26
