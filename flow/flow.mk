@@ -124,8 +124,10 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_LEVEL
 # parasitics is over VT_ECO_SLEW_LIMIT (ps; the SDC's 150 ps less a margin for sign-off's own
 # extraction) takes its next faster threshold-voltage flavor in place, which needs no new wires
 # (vt_eco.tcl chooses on extracted parasitics, vt_eco_apply.tcl swaps on the database as routed).
-# On the run 10 slice: 20 drivers, and the 2 pins over 150 ps passed.
-VT_ECO_SETTINGS = VT_ECO_SLEW_LIMIT=140
+# On the run 10 slice: 20 drivers, and the 2 pins over 150 ps passed. The cells of paths under
+# VT_ECO_SETUP_MARGIN (ps) of setup slack are swapped the same way: on the run 15 slice, 104 cells
+# took setup from -5.8 to +23.5 ps on the flow's extraction.
+VT_ECO_SETTINGS = VT_ECO_SLEW_LIMIT=140 VT_ECO_SETUP_MARGIN=10
 
 $(SLICE_STAMPS)/cts: $(SLICE_PLACED_ODB) FORCE
 	$(call write_stamp,$@,$(SLICE_PLACED_ODB) flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc $(CTS_INPUTS),$(SETTINGS))

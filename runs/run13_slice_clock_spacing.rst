@@ -33,6 +33,6 @@ flow's own, on global-route parasitics, so they are estimates.
 
 Detailed routing on 12 threads read 7,421 violations halfway through its first iteration,
 against 11,953 at 40% of run 12's, and ended its second iteration at 7,056 against run 12's
-18,337. It had not finished when this record was written, so the
-slice's views, its sign-off and whether the rule closes the clock-pin slew are not known. The run
-10 slice stays the one that the run 11 top is built on.
+18,337. The build folder was lost with the machine during the third iteration, so this run gave
+no routed layout. Run 15 rebuilt the same flow from a clean checkout and repeated these counts
+exactly.

@@ -13,7 +13,8 @@
 # pins, so the driver of every data pin whose slew at any corner is over VT_ECO_SLEW_LIMIT (ps)
 # is swapped to its next faster flavor in place: no cell moves and no wire changes, and only the
 # GDS is written again. A second round takes the drivers still over the limit one flavor further.
-# Hold and setup are reported before and after; the sign-off run judges them.
+# Paths short of setup are then swapped the same way (below). Hold and setup are reported before
+# and after; the sign-off run judges them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -93,7 +94,27 @@ for {set round 0} {$round < 2} {incr round} {
     set master [$inst getMaster]
     set faster [phc_faster $master]
     if {$faster eq ""} {
-      puts "vt_eco.tcl: round $round, $name ([$master getName]) drives $pin and has no faster flavor"
+      # At FF an SLVT driver can give a slower edge than the LVT one, so the flavor with the
+      # sharpest edge at its worst corner is kept.
+      set best $master
+      set best_slew [get_property [get_pins $pin] slew_max]
+      foreach flavor {L R} {
+        set other [[ord::get_db] findMaster [regsub {_(R|L|SL)$} [$master getName] _$flavor]]
+        if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+          continue
+        }
+        $inst swapMaster $other
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew < $best_slew} {
+          set best $other
+          set best_slew $slew
+        }
+      }
+      $inst swapMaster $best
+      puts "vt_eco.tcl: round $round, $name ([$master getName]) drives $pin, fastest flavor already; kept [$best getName] at [format %.1f $best_slew] ps"
+      if {$best ne $master} {
+        lappend ::phc_swaps [list [$inst getName] [$best getName]]
+      }
       continue
     }
     puts "vt_eco.tcl: round $round, $name [$master getName] to [$faster getName] (drives $pin)"
@@ -107,6 +128,47 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 phc_vt_report "after swapping $swapped drivers"
+
+# SETUP
+# The cells on every path whose setup slack is under VT_ECO_SETUP_MARGIN (ps) take their next
+# faster flavor too, the launching register among them, in up to four rounds. Clock cells keep
+# theirs, so that the tree's balance stays as built. On run 15 the slice's sign-off read -5.8 ps
+# of setup at SS on 4 endpoints behind the store buffer's read address.
+set margin [expr {$::env(VT_ECO_SETUP_MARGIN) * 1.0}]
+set setup_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set cells [get_full_name $cell] [get_full_name [get_property $path endpoint]]
+      }
+    }
+  }
+  set changed 0
+  dict for {name endpoint} $cells {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set faster [phc_faster [$inst getMaster]]
+    if {$faster eq ""} {
+      continue
+    }
+    puts "vt_eco.tcl: setup round $round, $name [[$inst getMaster] getName] to [$faster getName] (path to $endpoint)"
+    $inst swapMaster $faster
+    lappend ::phc_swaps [list [$inst getName] [$faster getName]]
+    incr changed
+  }
+  incr setup_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+phc_vt_report "after swapping $setup_swaps cells on paths under the setup margin"
 
 # The swaps in order, one "instance master" a line; a driver swapped twice comes twice.
 set handle [open $::env(RESULTS_DIR)/5_5_vt_eco.swaps w]
