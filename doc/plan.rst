@@ -705,14 +705,16 @@ Targets at every corner:
 ``reg_clk`` enters on the west edge and clocks only the small ``reg_clk`` side
 of the register port.
 
-The routed slice's registers arrive 272.8 ps after its pin on average at SS
-(run 10, with the extracted parasitics read back; the 187.6 ps of run 05 had
-been read without them). At the top the trunk reaches the hub after about
-250 ps at SS, and the tree from the hub to the top's registers takes about
-300 ps more (placement estimates). The engine strips and the packet-buffer
-column's far ends, 130 to 160 um from the spine, get their own feeders from
-the hub and are balanced to the registers' mean (run 11). The insertion target
-is therefore not met yet (run 03 compares three trees, run 11 the feeders).
+The routed slice's registers arrive 264.9 ps after its pin on average at SS
+(run 15, with the extracted parasitics read back; 272.8 ps in run 10, and the
+187.6 ps of run 05 had been read without them). At the top the trunk reaches
+the hub after about 245 ps at SS, and the tree from the hub to the top's
+registers takes about 350 ps more (placement estimates, run 16). The engine
+strips and the packet-buffer column's far ends, 130 to 160 um from the spine,
+get their own feeders from the hub and are balanced to the registers' mean
+(run 11), and the far groups of loads on long clock nets get a buffer of their
+own (run 16). The insertion target is therefore not met yet (run 03 compares
+three trees, run 11 the feeders).
 
 Power grid and IR drop
 ----------------------

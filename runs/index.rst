@@ -253,3 +253,26 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - not run
      - not recorded
      - not recorded
+   * - `15 <run15_slice_rebuild.rst>`_
+     - phc_slice
+     - 679e59d
+     - sign-off (clean rebuild of run 13's flow; setup swaps in the flavor ECO)
+     - +23.5 ps (func, SS, sign-off)
+     - 0
+     - +4.3 ps (FF, every mode)
+     - 0
+     - 0 (router, 19 iterations; deck on 46 windows)
+     - 38,960
+     - 5,493 um2
+   * - `16 <run16_top_clock_split.rst>`_
+     - phc_top (trials and build)
+     - 679e59d (run 15 slice's placed and tree views)
+     - global route and its repair; detailed route stopped in its first and second starts
+     - -13.5 ps as repair_timing closes with its 30 ps margin, 6 endpoints (global route)
+     - not recorded
+     - +20.0 ps as repair_timing closes with its 20 ps margin (global route)
+     - 0
+     - 47,547 after the first iteration
+     - not recorded
+     - not recorded
+

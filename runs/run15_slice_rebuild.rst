@@ -36,27 +36,27 @@ Sign-off
    * - clocks: clock-pin slew at TT (60 ps)
      - 73.8 ps at 5 of 6,568 pins: fail
      - 39.2 ps, none over: pass
-     - see below
+     - 39.2 ps, none over: pass
    * - clocks: port registers' mean arrival and skew at SS
      - 307.7 ps, 36.9 ps
      - 304.0 ps, 40.7 ps
-     - see below
+     - 304.0 ps, 40.7 ps
    * - slack: setup at SS in func
      - +6.4 ps
      - -5.8 ps on 4 of 13,846 endpoints (``read_address[9]_reg`` to ``u_store_buffer.data_q[3][95]_reg/D``)
-     - see below
+     - +23.5 ps
    * - slack: hold at FF
      - +6.5 ps
      - +4.3 ps
-     - see below
+     - +4.3 ps
    * - electrical: data slew (150 ps)
      - pass (139.3 ps at SS)
      - 7 pins at FF up to 152.0 ps, all loads of ``place7245`` (BUFx10, already SLVT)
-     - see below
+     - the same 7 pins at 152.0 ps
    * - power at TT on the workload, static IR drop
      - not compared
      - 44.26 mW (39.44 mW of it SRAMs, an estimate), 0.66% (4.6 mV)
-     - see below
+     - 44.26 mW, 0.66%
 
 The first final stage ended SIGNOFF FAIL with 24 checks passed and ``slack``, ``electrical`` and
 ``clocks`` failed. ``clocks`` failed only on its pending row, under which nothing failed any more,
@@ -74,3 +74,11 @@ The setup swaps
 The flavor ECO now also takes every cell of a path under 10 ps of setup slack (the launching
 register included, clock cells excluded) to its next faster flavor. On the flow's own extraction
 104 cells in one round took setup from -5.8 to +23.5 ps at SS, and hold stayed at +4.3 ps.
+
+With these swaps and the pending list updated, the sign-off run ended SIGNOFF OPEN: 26 checks
+passed and ``electrical`` is open (listed in ``signoff/pending``). The three control mutants that
+survived in runs 07 and 10 survive again. On the same layout the own checks were run as
+follows: the scan shift simulation passes through all four chains of 1,642 flops, the four-state
+reset simulation on the gate netlist passes (6,983 samples), hold buffers are 7.50% of the
+cell area (5,651 buffers), SLVT cells 0.53% (205 of 38,960), and the B0 fit passes (at the slow
+corner 122 hold and 105 transition cells against 779).

@@ -64,7 +64,8 @@ slice's views, against this one's):
      - 550; 734 buffers in 529 nets
    * - endpoints under the 30 ps setup margin
      - 146
-     - 96 (6 left after the repair, worst ``disp_ready_reg/D``)
+     - 96 (6 left after the repair, worst ``disp_ready_reg/D`` at -13.5 ps as the repair reports
+       it with its margin)
    * - hold buffers added
      - 2,308
      - 420
@@ -81,3 +82,15 @@ every clock net that drives no register to M6 and M7 (``set_routing_layers -cloc
 still removing overflow in its 17th extra iteration, where the flow's own range (M4 to M7) ended
 after a few, and it was stopped before its congestion report was read, so the cause of the
 overflow is not known. Not kept.
+
+The top's own build
+-------------------
+
+The top of commit 5cf2ed2 was then built in the main build folder with the same views
+(``make top-route NUM_CORES=12 TOP_FLOORPLAN_VIEWS=... TOP_CTS_VIEWS=...``). Every figure up to the
+end of global routing repeated the work tree's above, with no gcell over capacity (13.01% of the
+routing resources used) and no open clock pin. Detailed routing ended its first iteration at
+47,547 violations. The kernel stopped it for want of memory while the slice's stubborn-tile
+iterations held 36 GB, and a second start, after the slice had routed, was stopped in its first
+iteration to free the machine for the slice's sign-off and CI. So no top has been routed on the
+flow of this run, and the top of run 11 stays the one judged by sign-off.

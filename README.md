@@ -13,40 +13,38 @@ port. The design holds 34 SRAMs.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the hand-off notes for chip integration are in
-[doc/integration.rst](doc/integration.rst). The placed top level of run 11 is in
-[runs/pictures/phc_top_placed.png](runs/pictures/phc_top_placed.png), and the routed one is
-below.
+[doc/integration.rst](doc/integration.rst). The routed slice above is run 15's. The placed top
+level of run 11 is in [runs/pictures/phc_top_placed.png](runs/pictures/phc_top_placed.png), and
+the routed one is below.
 
 ## Status
 
 Both levels have been routed to a GDS and judged by a whole run of the sign-off command. The
-slice was rebuilt in run 10 on the RTL of commit 679e59d and the flow of commit 6cab2a7, with a
-buffer on every scan port and a flavor ECO on the routed database that swapped 20 drivers to
-SLVT in place: 26 checks pass on it and only `clocks` is open, five clock pins at 73.8 ps at TT
-against 60 ps on one leaf net whose global route detours. The top was rebuilt in run 11 on that
-slice, at the flow of commit 00a7cc7 (its stages equal those of 553966e and 3c5e4c3), with the
-engine strips and the packet-buffer column's far ends fed from the hub on their own clock nets,
-routed with no violation, and judged by a whole sign-off run: setup -69.3 ps at SS (24
-endpoints; -217.2 ps in run 06), hold -7.3 ps at FF in func, the port registers within the
-window at every corner (140.1 ps of skew in run 06), and `routing` and `macros` now pass. One
-fault breaks that layout: the repair after the tree cloned the clock gate `_53370_` and left the
+slice was rebuilt from a clean checkout in run 15 on the RTL of commit 679e59d and the flow of
+commit 8be1a09 (its final stage that of 210c66d), with its clock leaves routed at double spacing
+and a flavor ECO on the routed database that swaps in place, without new wires, the drivers of
+slow data pins and the cells of paths short of setup. Sign-off ends OPEN on it, with 26 checks
+passed (setup +23.5 ps at SS, hold +4.3 ps at FF, clock-pin slew 39.2 ps at TT against 60 ps,
+against run 10's 73.8 ps) and only `electrical` is open: 7 loads of one 37-load net read 152.0
+ps at FF against 150 ps, behind a BUFx10 that is already SLVT. The top was last routed in run
+11, on the run 10 slice, at the flow of commit 00a7cc7 (its stages equal those of 553966e and
+3c5e4c3), with no routing violation, and judged by a whole sign-off run: setup -69.3 ps at SS
+(24 endpoints; -217.2 ps in run 06), hold -7.3 ps at FF in func, the port registers within the
+window at every corner (140.1 ps of skew in run 06), and `routing` and `macros` pass. One fault
+breaks that layout: the repair after the tree cloned the clock gate `_53370_` and left the
 clone's clock pin open, so one register takes no clock, and sign-off's `structure`, `crossings`,
 `equiv`, `rtl`, `constrained`, `gatesim` and `power` fail on it (`ir` is not judged without the
-workload). The run ended SIGNOFF FAIL (15 checks passed, drc among them on 350 sampled windows of
-1,749); those items were listed in [signoff/pending](signoff/pending) afterwards, with the
-stale rows of `routing` and `macros` removed, and the flow no longer clones gates at the top and
-stops a step that leaves a clock pin open (commit 99835bc); the top has not been rebuilt with it.
-Run 12 (commit b42cf46) gave the slice's clock leaves a rule of double width and spacing, which
-the kit's width tables forbid on every routing layer, so its detailed routing did not converge
-(16,769 violations in its fourth iteration) and it was stopped. The rule is now double spacing
-at the layer's width, as the tree builder's own (commit c87d3d8), for the slice's leaves and
-for every clock net of the top; run 13 routes the slice with it and had not finished at commit
-a5ae51a, so the slice and the top below stay those of runs 10 and 11. Trials on the top's tree
-(run 14, estimates) found 28 clock nets longer than 100 um, behind run 11's electrical misses.
-The design is **not signed off**. Every
-open item stands in [signoff/pending](signoff/pending) with its figure, and each figure below
-names its run in [runs/index.rst](runs/index.rst). Every figure through an SRAM rests on its
-typical-only view, so it is an estimate.
+workload). The run ended SIGNOFF FAIL (15 checks passed, drc among them on 350 sampled windows
+of 1,749). The top's flow has changed since (no gate cloning and a stop on an open clock pin,
+commit 99835bc; the reset pins' hold check in func; repair margins of 30 ps setup and 20 ps
+hold; every clock net at double spacing; a buffer for each far group of loads on a long clock
+net, commit b77da52). Built with these on the run 15 slice's placed and tree views (run 16), it
+reached the end of global routing with no overflow, no open clock pin, 420 hold buffers and
+clock-tree pins over 150 ps down from 52 to 4 (placement estimates), but its detailed routing
+was stopped in its first iteration (47,547 violations) and it has not been judged by sign-off.
+The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
+with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
+figure through an SRAM rests on its typical-only view, so it is an estimate.
 
 ![Routed top: the four slices with the spine between them, the engine strips along the north and south edges, the packet-buffer column and its two staging SRAMs at the east end](runs/pictures/phc_top_routed.png)
 
@@ -56,29 +54,32 @@ gate-level runs: the slice's assertions wait for the first reset (commit 679e59d
 
 | level | die | core | utilization (cells, SRAMs, slices and taps over the core) |
 |---|---|---|---|
-| `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.0% at the floorplan, 58.4% routed (run 10) |
+| `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.0% at the floorplan, 58.5% routed (run 15) |
 | `phc_top` | 520.61 x 325.35 um | 518.45 x 323.19 um (1.60:1) | 53% at the floorplan and placed, 55% routed (92,204 um2, run 11) |
+
+The slice's figures below are run 15's unless another run is named. The top's, and every figure
+measured flat across both levels, are run 11's, whose top is built on the run 10 slice.
 
 | target (statement of work, architecture plan) | measured | run |
 |---|---|---|
-| 850 MHz (1.176 ns) at SS, setup | slice: +6.4 ps in func at SS (sign-off, extracted); top: -69.3 ps in func at SS, 24 of 17,201 endpoints, 527 ps in all (sign-off; -217.2 ps in run 06); flat across both levels: -61.4 ps, TNS -374.4 ps: not met | 10, 11 |
-| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +6.5 ps at FF (sign-off); top: -7.3 ps at FF in func (7 endpoints), and `rst_n` to the reset synchronizer -14.7 ps at FF in capture and shift (sign-off); flat across both levels: +12.7 ps slow, -16.9 ps fast (TNS -477.1 ps): not met | 10, 11 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 272.8 ps at SS from the slice pin (the routed views with their parasitics), its port registers' 307.7 ps (sign-off); flat across both levels on the sign-off SPEF: insertion up to 664.0 ps slow, 542.4 ps typical, 474.2 ps fast; port-register skew 137.3 ps slow, 127.3 ps typical, 126.7 ps fast (842.2 ps and 323.8 ps slow in run 06): not met | 10, 11 |
-| port registers within 50 ps of their mean across levels | slice sign-off: 36.9 ps at SS against 58.8 ps; top sign-off: within 58.8 ps of their mean at every corner (passes; 140.1 ps at SS in run 06); flat across both levels: 49 of 9,342 port registers more than 50 ps from their mean at the slow corner, 66 typical, 256 fast (6,945 slow in run 06): not met | 10, 11 |
-| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: no data pin over 150 ps after the flavor ECO (worst 139.3 ps at SS), every port buffered; clock pins 73.8 ps at TT at 5 of 6,568 on one leaf net: not met. Top: 79 pins over 150 ps at SS, worst the inputs of the register tree's leaf buffers on the spine's trunk (277.0 ps); clock pins 128.1 ps at TT at 122 of 7,525 (packet-buffer column): not met | 10, 11 |
-| hold buffers under 10% of cell area | slice 7.73% (5,793 buffers, routed); top 3.61% (3,991 buffers, 291.0 um2 of 8,061.9 um2, routed) | 10, 11 |
-| SLVT at most 25% of cells | slice 0.22% (85 cells, 20 of them from the flavor ECO); top 1.58% (877 of 55,380) | 10, 11 |
+| 850 MHz (1.176 ns) at SS, setup | slice: +23.5 ps in func at SS (sign-off, extracted, run 15); top: -69.3 ps in func at SS, 24 of 17,201 endpoints, 527 ps in all (sign-off; -217.2 ps in run 06); flat across both levels: -61.4 ps, TNS -374.4 ps: not met | 15, 11 |
+| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.3 ps at FF (sign-off, run 15); top: -7.3 ps at FF in func (7 endpoints), and `rst_n` to the reset synchronizer -14.7 ps at FF in capture and shift (sign-off); flat across both levels: +12.7 ps slow, -16.9 ps fast (TNS -477.1 ps): not met | 15, 11 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 264.9 ps at SS from the slice pin (the run 15 routed views with their parasitics), its port registers' 304.0 ps (sign-off, run 15); flat across both levels on the sign-off SPEF: insertion up to 664.0 ps slow, 542.4 ps typical, 474.2 ps fast; port-register skew 137.3 ps slow, 127.3 ps typical, 126.7 ps fast (842.2 ps and 323.8 ps slow in run 06): not met | 15, 11 |
+| port registers within 50 ps of their mean across levels | slice sign-off: 40.7 ps at SS against 58.8 ps (run 15); top sign-off: within 58.8 ps of their mean at every corner (passes; 140.1 ps at SS in run 06); flat across both levels: 49 of 9,342 port registers more than 50 ps from their mean at the slow corner, 66 typical, 256 fast (6,945 slow in run 06): not met | 15, 11 |
+| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 7 data pins at 152.0 ps at FF, loads of one net behind an SLVT BUFx10 (run 15; run 10 passed), every port buffered; clock pins 39.2 ps at TT, none over (run 15; 73.8 ps in run 10): not met. Top: 79 pins over 150 ps at SS, worst the inputs of the register tree's leaf buffers on the spine's trunk (277.0 ps); clock pins 128.1 ps at TT at 122 of 7,525 (packet-buffer column): not met | 15, 11 |
+| hold buffers under 10% of cell area | slice 7.50% (5,651 buffers, 412.0 um2, routed, run 15); top 3.61% (3,991 buffers, 291.0 um2 of 8,061.9 um2, routed) | 15, 11 |
+| SLVT at most 25% of cells | slice 0.53% (205 of 38,960 cells, run 15); top 1.58% (877 of 55,380) | 15, 11 |
 | starting utilization 54% in each slice | 54.0% | 07 |
 | channels between slices at most 10 um | 9.49 um on the routed top | 11 |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV); top not judged in run 11 (the workload fails on its final netlist); run 06 read 7.34% on VSS in one row whose rail had no via over 183.9 um (the grid since mended, the longest run 5.4 um) | 10, 11, 06 |
-| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 10, 11 |
-| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,880 routed; top 32,256 after synthesis, 55,380 standard cells routed | 10, 11 |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV, run 15); top not judged in run 11 (the workload fails on its final netlist); run 06 read 7.34% on VSS in one row whose rail had no via over 183.9 um (the grid since mended, the longest run 5.4 um) | 15, 11, 06 |
+| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 15, 11 |
+| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,960 routed (run 15); top 32,256 after synthesis, 55,380 standard cells routed | 15, 11 |
 | `MSHR_ENTRIES` 8 to 24, nearest 24,000 cells | 8 | 01, 02 |
 | hit latency at most 7 cycles | exactly 7, asserted by the bench | 00 |
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 10 |
-| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants (30 of 30; control 17 of 20) and gatesim (24 of 24) pass (run 10); top sign-off: bench, coverage and mutants pass, and gatesim passes 16 of 24 runs: the 8 runs on the final netlist fail on the register without a clock (run 11); top coverage: lines 97.7%, branches 97.4% (run 06) | 10, 11, 06 |
-| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (run 10) and through 23 of the routed top's 24 chains (run 11: chain 16 holds the register without a clock) | 10, 11 |
-| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 124 hold and 119 transition cells against 777 (passes); top: 218 hold and 715 transition cells, 933 against 1,107 (passes; 2,495 against 1,163 in run 06) | 10, 11 |
+| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim (24 of 24) pass (runs 10 and 15); top sign-off: bench, coverage and mutants pass, and gatesim passes 16 of 24 runs: the 8 runs on the final netlist fail on the register without a clock (run 11); top coverage: lines 97.7%, branches 97.4% (run 06) | 15, 11, 06 |
+| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (runs 10 and 15) and through 23 of the routed top's 24 chains (run 11: chain 16 holds the register without a clock) | 15, 11 |
+| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 218 hold and 715 transition cells, 933 against 1,107 (passes; 2,495 against 1,163 in run 06) | 15, 11 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -89,25 +90,27 @@ What is closed:
 - the SDC of both levels for func, capture and shift; synthesis with clock gates and scan flops;
   floorplan, pins, macros, power grid, scan stitching, placement, the clock trees, routing,
   filler and GDS of both levels;
-- the slice's sign-off run (run 10): lock, design, bench, coverage, mutants, gatesim, size,
+- the slice's sign-off run (run 15): lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-  corners, parasitics, sdc, constrained, exceptions, slack (setup +6.4 ps, hold +6.5 ps) and
-  electrical (after the flavor ECO, every scan port buffered) pass; antenna is not applicable,
-  the kit having no antenna rules;
+  corners, parasitics, sdc, constrained, exceptions, slack (setup +23.5 ps, hold +4.3 ps) and
+  clocks (clock-pin slew 39.2 ps at TT) pass; antenna is not applicable, the kit having no
+  antenna rules;
 - the top's sign-off run (run 11, on the run 10 slice): lock, design, bench, size, coverage,
   mutants, placement, grid, macros (now with the routed slice's abstract), routing (no
-  violation), drc (350 sampled windows of 1,749), lvs, corners, parasitics, sdc and exceptions pass; antenna is not
-  applicable; the port registers lie within 58.8 ps of their mean at every corner (`clocks`);
+  violation), drc (350 sampled windows of 1,749), lvs, corners, parasitics, sdc and exceptions
+  pass; antenna is not applicable; the port registers lie within 58.8 ps of their mean at every
+  corner (`clocks`);
 - the project's own checks, each seen to fail on a bad input: scan shift simulation
-  (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register
-  skew, hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`), and the flow's
-  stop on an open clock pin (`flow/scripts/open_clock_pins.tcl`, which fails on the run 11 tree
-  database). On the routed layouts of runs 10 and 11 the reset check (gate netlists of both
-  levels), hold-buffer area, SLVT share, channel width and B0 fit pass on both levels, and the
-  scan check passes on every chain of the slice and on 23 of the top's 24. The floorplan check's
-  rule on rail vias was seen to fail on the run 06 top and the run 05 slice, and passes on the
-  run 07 slice and on the run 11 top's placement (every rule but the scan chains' length, which
-  is listed in `signoff/pending`; the longest rail run without a via 5.4 um).
+  (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register skew,
+  hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`), and the flow's stop on
+  an open clock pin (`flow/scripts/open_clock_pins.tcl`, which fails on the run 11 tree database).
+  On the routed layouts of runs 10 and 11 the reset check (gate netlists of both levels),
+  hold-buffer area, SLVT share, channel width and B0 fit pass on both levels, and the scan check
+  passes on every chain of the slice and on 23 of the top's 24. On the run 15 slice the reset
+  check on its gate netlist, hold-buffer area, SLVT share, B0 fit and the scan check pass. The floorplan
+  check's rule on rail vias was seen to fail on the run 06 top and the run 05 slice, and passes on
+  the run 07 slice and on the run 11 top's placement (every rule but the scan chains' length,
+  which is listed in `signoff/pending`; the longest rail run without a via 5.4 um).
 
 What is open:
 - the run 11 top's open clock pin: the repair after the tree cloned the clock gate `_53370_`
@@ -130,28 +133,32 @@ What is open:
   to 664.0 ps at the slow corner against 595 ps, skew 137.3 ps slow, 127.3 ps typical, 126.7 ps
   fast against 100 ps, and 49 of 9,342 port registers more than 50 ps from their mean at the slow
   corner (256 fast); run 06 read 842.2 ps, 323.8 ps and 6,945;
-- `levels` at the top stays open while the slice's run is not PASS (run 10 ends OPEN on
-  `clocks`);
-- the slice's `clocks`: five clock pins at 73.8 ps at TT against 60 ps, all on the leaf net
-  `clknet_4_15__leaf__29320_`, whose route detours round a data SRAM's corner over 88.3 um
-  (51.8 um on M3, about 3.0 kohm extracted) from a BUFx12 that legalization put against the
-  SRAM's west edge (run 10). The double-width rule of run 12 is illegal in the kit and was
-  dropped; run 13 routes the leaves at double spacing, and its result is not known yet. The
-  comment in `flow/phc_slice/backend.mk` still describes the double-width rule, because
-  changing that file reruns the slice's tree;
-- the top's clock tree has 28 nets longer than 100 um (the hub's net, the upper-level nets to
-  the spine's leaf buffers, some leaf nets), which global-route parasitics read at up to
-  292.5 ps of slew at the slow corner without a rule (run 14, estimates); the top now routes
-  every clock net at double spacing (commit c87d3d8), not yet judged, and buffering of those
-  nets has not been tried;
-- the top's flow changes since run 11 (no gate cloning, an open clock pin stops a step, the
-  reset pins' hold check in func, repair margins of 30 ps setup and 20 ps hold, clock nets at
-  double spacing) have not yet been through routing or sign-off;
-- the slice's hold at FF is +6.5 ps on its own; flat timing across both levels on the run 10
-  slice reads -1.5 ps of hold at the slice pins at the fast corner (run 11);
+- `levels` at the top stays open while the slice's run is not PASS (run 15 ends OPEN on
+  `electrical`);
+- the slice's `electrical`: 7 loads of one 37-load net read 152.0 ps at FF against 150 ps in
+  every mode, behind `place7245`, a BUFx10 that the flavor ECO had already made SLVT, whose edge
+  at FF is the sharpest of the three flavors (run 15). A larger buffer needs a new place and new
+  wires, which the flavor ECO does not make, and the repair stage on the routed database has not
+  been used on either level;
+- the slice's detailed routing with the clock leaves at double spacing needs 19 iterations and
+  up to 38 GB (run 15); the top's detailed routing cannot run beside it on this machine;
+- the top's clock tree: 28 nets longer than 100 um behind run 11's electrical misses (run 14).
+  A buffer now goes to each far group of loads on a long clock net (commit b77da52): clock-tree
+  pins over 150 ps fell from 52 to 4 at placement estimates (run 16), not yet judged on a routed
+  top. The insertion delay is set by the trunk (245 ps from the port to the hub) and five levels
+  of the register tree, and is unchanged by it. Holding the tree's upper nets to M6 and M7 left
+  global routing with overflow (run 16);
+- the top has not been routed on the run 15 slice or with its flow changes since run 11 (no gate
+  cloning, the stop on an open clock pin, the reset pins' hold check in func, repair margins of
+  30 ps and 20 ps, clock nets at double spacing, the long-net buffers); run 16 reached the end of
+  global routing with setup at -13.5 ps and hold at +20.0 ps as the repair reports them with its
+  margins, and its detailed routing was stopped in its first iteration;
+- the slice's hold at FF is +4.3 ps on its own (run 15); flat timing across both levels on the
+  run 10 slice reads -1.5 ps of hold at the slice pins at the fast corner (run 11);
 - three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
   `full_next`); each changes the slice only under inputs that its protocol forbids, which the
-  top never sends (evidence from traces, not a proof; run 07; the same three survive in run 10);
+  top never sends (evidence from traces, not a proof; run 07; the same three survive in runs 10
+  and 15);
 - the repair stage on the routed database (`flow/scripts/eco.tcl`) is off by default. Its
   detailed routing used to take up every net (close to 600,000 violations on the slice, runs 05
   and 06) because `extract_parasitics` rewrites the routed wires of the database that it runs
