@@ -195,7 +195,16 @@ proc phc_balance_pass {label pins units target tolerance stage_delay} {
         set ::phc_sized([$pin getInst]) 1
         set larger [phc_larger [[[$pin getInst] getMaster] getName]]
         if {$larger ne ""} {
-          [$pin getInst] swapMaster [[ord::get_db] findMaster $larger]
+          set inst [$pin getInst]
+          $inst swapMaster [[ord::get_db] findMaster $larger]
+          # A buffer that this flow placed (FIRM, which legalisation does not move) takes a free
+          # site again for its new width: a split buffer sized up from BUFx12 to BUFx16f stood
+          # on a tap cell and stopped the tree's legalisation (DPL-0033).
+          if {[$inst getPlacementStatus] eq "FIRM"} {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            phc_fix_place $inst $x $y
+          }
           incr sized
         }
       }
