@@ -1,0 +1,147 @@
+Run 17: the top on the routed run 15 slice, and the slice's repair on its routed database
+=========================================================================================
+
+Two builds side by side until the top's detailed routing began: the top in the main build
+folder, on the run 15 slice's routed views (the flow's default), and the routed-database repair
+stage (``flow/scripts/eco.tcl``) on a copy of the run 15 slice in a work tree of its own.
+
+The slice's repair on its routed database
+-----------------------------------------
+
+``make slice-views ECO_LEVELS=phc_slice NUM_CORES=5`` in a work tree at commit 100a160, from the
+run 15 slice's routed database (``5_route_drt.odb``), to mend the 7 pins that read 152.0 ps of
+slew at FF behind ``place7245`` (BUFx10, already SLVT). The repair, on the flow's extraction read
+once for each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - before the repair
+     - setup -5.8 ps (4 endpoints, TNS -21.4 ps), hold +4.3 ps, 17 slew violations (worst 156.3 ps
+       at ``u_store_buffer.data_q[3][64]_reg/D``; ``_37401_/A1`` at 153.3 ps)
+   * - ``repair_design`` (10% slew margin)
+     - 38 slew violations found, 28 buffers in 38 nets
+   * - ``repair_timing -setup`` (5 ps margin)
+     - 2 cells to a faster flavor, setup +7.3 ps
+   * - ``repair_timing -hold`` (5 ps margin)
+     - 1 hold buffer, hold +5.6 ps
+   * - placement
+     - 29 cells added and 2 resized; 38,958 cells held; 31 cells legalised (largest move 14.1 um)
+   * - nets for new wires
+     - 65 (36 of them had wires, which were removed)
+
+Detailed routing, though given only those 65 nets without wires, ended its first iteration at
+17,069 violations (13,764 of them metal spacing on M1, 2,708 on M2) after 36 minutes on 5
+threads at 17 GB, about half of the full route's first iteration (30,555 in run 15). It was
+stopped in its second iteration once the top's detailed routing began, since the two cannot run
+side by side on this machine. The cause of the M1 spacing figures was not found: the repair
+placed and moved 31 cells, far fewer than the violations. Not kept; the slice's `electrical`
+stays open, and the stage stays off by default. A detailed routing with no change at all on the
+routed slice would show whether the router itself takes up the routed wires again.
+
+The top
+-------
+
+``make top-final NUM_CORES=10`` at commit 5dc81c9 (RTL 679e59d), on the run 15 slice's routed
+views, from the floorplan on. Two starts stopped in the tree step, both on one cell:
+
+* the balance had sized the split buffer ``clksplit_41`` up from BUFx12 to BUFx16f, and, being a
+  cell that the flow places itself (FIRM), it kept its place and stood on a tap cell, so the
+  tree's legalisation stopped (DPL-0033);
+* the first form of the fix placed it again while it was still FIRM, which the database refuses
+  (ODB-0359).
+
+Since commit 5dc81c9 a flow-placed buffer that the balance sizes up is taken off its site and
+given a free one for its new width. The third start ran on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (slow corner; placement estimates up to global routing)
+     - run 17
+     - run 16 (placed and tree views of the slice)
+   * - trunk, strip tiles
+     - 3 buffers to the hub at (188.6, 162.6) um; 6 tiles
+     - the same
+   * - long-net buffers
+     - 44 on 30 nets
+     - 40 on 26 nets
+   * - registers' mean after the balance (the flow's own figure)
+     - 583.9 ps (539.6 to 706.3 ps, 5% 559.0 ps, 95% 632.3 ps)
+     - 586.7 ps (546.8 to 641.2 ps)
+   * - slices' branch against the top's registers
+     - 590.9 ps and 585.1 ps after one BUFx16f stage on the slices' side
+     - not recorded
+   * - repair after the tree
+     - 588 buffers in 444 nets for 500 slew violations; 4,986 hold buffers; setup +21.4 ps, hold
+       +17.7 ps
+     - 4,589 hold buffers; setup -24.6 ps, hold +19.3 ps
+   * - global routing
+     - no overflow (12.46% of the resources used)
+     - no overflow (13.01%)
+   * - repair at global routing
+     - 632 slew violations, 900 buffers in 599 nets; 170 endpoints under the 30 ps setup margin,
+       1 left at +18.1 ps (``_53408_/ENA``); 54 hold buffers, hold +20.0 ps
+     - 550 slew violations, 734 buffers in 529 nets; 6 endpoints left, worst -13.5 ps; 420 hold
+       buffers
+   * - open clock pins after global routing
+     - none
+     - none
+   * - detailed routing, first iteration
+     - 45,349 violations, 46.7 minutes on 10 threads, 22 to 24 GB
+     - 47,547
+
+Detailed routing is slower than run 11's (25,715, 4,752 and 3,578 after its first three
+iterations, 2 h 51 min in all on 12 threads): 45,349 violations after the first iteration (46.7
+minutes), 9,942 after the second (75 minutes) and 8,006 after the third (about 40 minutes), at
+22 to 27 GB. It was still in its fourth iteration when this record was written, 3 hours in, and
+the build goes on to the flavor ECO, fill and GDS; no top of this flow has been judged by
+sign-off yet, so the top's rows in ``signoff/pending`` stay those of run 11.
+
+Flat checks on placement estimates
+----------------------------------
+
+The own flat checks were run on the global-route database with placement parasitics
+(``checks/timing/check estimate_parasitics``, then ``port_register_skew`` and ``flat_timing``
+with the run 15 slice's sign-off netlist and SPEF). Their estimate gives clock wires the
+platform's resistance, about 2.7 times that of M5, which the flow's own tree figures do not use,
+so their insertion (978.9 ps at the slow corner) and hold (-132.5 ps at the fast corner) are not
+comparable with either the flow's figures or sign-off's, and are not used.
+
+A buffer at the clock port
+--------------------------
+
+The trunk's first buffer stands one step (about 114 um) from the clock port, so the SDC's
+driving cell on the port (BUFx4) drives that wire: the first buffer's input reads 118.5 ps of
+slew and 58.4 ps of arrival, and its output 108.6 ps (slow corner, placement estimates with the
+flow's M5 clock wires, on this run's tree database). A trial in a work tree put one more trunk
+buffer on the legal site nearest the port (a stage 0 in ``top_cts_before.tcl``) and built the
+tree again from this run's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, placement estimates
+     - run 17
+     - with a buffer at the port
+   * - trunk: first buffer's output, hub buffer's output
+     - 108.6 ps, 248.6 ps
+     - 100.0 ps (its second), 239.6 ps
+   * - registers' mean after the balance (the flow's own figure)
+     - 583.9 ps
+     - 574.7 ps
+   * - registers' clock arrival: median, 95th percentile, max
+     - 617.3 ps, 675.9 ps, 759.4 ps
+     - 608.2 ps, 666.9 ps, 750.4 ps
+   * - setup and hold after the repair at the tree (the flow's own)
+     - +21.4 ps, +17.7 ps
+     - +21.4 ps, +17.7 ps
+
+It gains 9 ps. The larger part of the insertion lies in the register tree below the spine: from
+the spine buffer's output (310.6 ps) to a register there are seven more buffer levels (the
+root and four levels of the tree builder's tree at 30 to 45 ps each, then a long-net buffer or a
+balance stage at 70 to 100 ps, then a leaf), and the slices' branch carries a delay stage
+(BUFx16f) to wait for them. The stage at the port is not in the flow yet, so that this run's top stays the flow's; it
+belongs with a shallower register tree in the next change of the top's tree.

@@ -40,8 +40,13 @@ commit 99835bc; the reset pins' hold check in func; repair margins of 30 ps setu
 hold; every clock net at double spacing; a buffer for each far group of loads on a long clock
 net, commit b77da52). Built with these on the run 15 slice's placed and tree views (run 16), it
 reached the end of global routing with no overflow, no open clock pin, 420 hold buffers and
-clock-tree pins over 150 ps down from 52 to 4 (placement estimates), but its detailed routing
-was stopped in its first iteration (47,547 violations) and it has not been judged by sign-off.
+clock-tree pins over 150 ps down from 52 to 4 (placement estimates). Run 17 builds it again on
+the routed run 15 slice's views at commit 5dc81c9 (a flow-placed clock buffer that the balance
+sizes up now takes a free site again): global routing with no overflow and no open clock pin,
+setup +18.1 ps and hold +20.0 ps as the repair reports them with its margins, and detailed
+routing at 8,006 violations after its third iteration when these figures were written; it has
+not been judged by sign-off. The repair stage on the routed database was tried on the run 15
+slice for its `electrical` miss (run 17) and stopped in detailed routing.
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
@@ -138,8 +143,11 @@ What is open:
 - the slice's `electrical`: 7 loads of one 37-load net read 152.0 ps at FF against 150 ps in
   every mode, behind `place7245`, a BUFx10 that the flavor ECO had already made SLVT, whose edge
   at FF is the sharpest of the three flavors (run 15). A larger buffer needs a new place and new
-  wires, which the flavor ECO does not make, and the repair stage on the routed database has not
-  been used on either level;
+  wires, which the flavor ECO does not make. The repair stage on the routed database
+  (`flow/scripts/eco.tcl`) was run on the run 15 slice (run 17): it put 28 buffers in 38 nets and
+  took setup from -5.8 to +7.3 ps on the flow's extraction, but its detailed routing, given 65
+  nets, read 17,069 violations after its first iteration (13,764 of them M1 spacing) and was
+  stopped to give the top's routing the memory; the cause is not known. Two attempts have missed;
 - the slice's detailed routing with the clock leaves at double spacing needs 19 iterations and
   up to 38 GB (run 15); the top's detailed routing cannot run beside it on this machine;
 - the top's clock tree: 28 nets longer than 100 um behind run 11's electrical misses (run 14).
@@ -148,11 +156,16 @@ What is open:
   top. The insertion delay is set by the trunk (245 ps from the port to the hub) and five levels
   of the register tree, and is unchanged by it. Holding the tree's upper nets to M6 and M7 left
   global routing with overflow (run 16);
-- the top has not been routed on the run 15 slice or with its flow changes since run 11 (no gate
+- the top has not been judged on the run 15 slice or with its flow changes since run 11 (no gate
   cloning, the stop on an open clock pin, the reset pins' hold check in func, repair margins of
-  30 ps and 20 ps, clock nets at double spacing, the long-net buffers); run 16 reached the end of
-  global routing with setup at -13.5 ps and hold at +20.0 ps as the repair reports them with its
-  margins, and its detailed routing was stopped in its first iteration;
+  30 ps and 20 ps, clock nets at double spacing, the long-net buffers); run 17 reached detailed
+  routing with setup at +18.1 ps and hold at +20.0 ps at global routing as the repair reports
+  them with its margins, and its detailed routing converges more slowly than run 11's (45,349,
+  9,942 and 8,006 violations after the first three iterations, against 25,715, 4,752 and 3,578);
+- the top's insertion delay: on run 17's tree (placement estimates, slow corner) the registers'
+  clock arrival reaches a median of 617.3 ps and a maximum of 759.4 ps, of which 310.6 ps is the
+  trunk to the spine and the rest seven buffer levels of the register tree; a buffer at the
+  clock port gains 9 ps (trial, not yet in the flow); a shallower register tree is needed;
 - the slice's hold at FF is +4.3 ps on its own (run 15); flat timing across both levels on the
   run 10 slice reads -1.5 ps of hold at the slice pins at the fast corner (run 11);
 - three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
@@ -163,9 +176,10 @@ What is open:
   detailed routing used to take up every net (close to 600,000 violations on the slice, runs 05
   and 06) because `extract_parasitics` rewrites the routed wires of the database that it runs
   on; extraction now runs in sessions of its own (`flow/scripts/eco_extract.tcl`, commit
-  a5ae51a), and the stage stops on unrouted nets or violations left. It has been run only on
-  the flow's example design (19 hold buffers, 38 nets rerouted, violations 22, 5, 5, 0), not on
-  either level; `repair_timing -setup` on a routed database failed there with RSZ-0074;
+  a5ae51a), and the stage stops on unrouted nets or violations left. On the flow's example
+  design it rerouted 38 nets (violations 22, 5, 5, 0); on the run 15 slice its detailed routing
+  read 17,069 violations after the first iteration for a change of 65 nets and was stopped (run
+  17, see the slice's `electrical` above);
 - global routing of the top sees the slices through a copy of their abstract without the M6
   obstruction, because the router closes the layer above a block's topmost obstruction and found
   no M7 over the slices (run 05); detailed routing and sign-off use the slices' own abstract;
