@@ -284,6 +284,6 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - not recorded
      - top: +20.0 ps at global route; slice repair: +5.6 ps
      - 0
-     - top: 45,349, 9,942 and 8,006 after the first three iterations; slice repair: 17,069 after the first
+     - top: 45,349, 9,942, 8,006 and 1,212 after the first four iterations; slice repair: 17,069 after the first
      - not recorded
      - not recorded

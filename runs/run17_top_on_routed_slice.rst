@@ -90,13 +90,14 @@ given a free one for its new width. The third start ran on.
      - none
      - none
    * - detailed routing, first iteration
-     - 45,349 violations, 46.7 minutes on 10 threads, 22 to 24 GB
+     - 45,349 violations, 46.7 minutes on 10 threads, 22 to 24 GB (then 9,942, 8,006, 1,212)
      - 47,547
 
 Detailed routing is slower than run 11's (25,715, 4,752 and 3,578 after its first three
 iterations, 2 h 51 min in all on 12 threads): 45,349 violations after the first iteration (46.7
-minutes), 9,942 after the second (75 minutes) and 8,006 after the third (about 40 minutes), at
-22 to 27 GB. It was still in its fourth iteration when this record was written, 3 hours in, and
+minutes), 9,942 after the second (75 minutes), 8,006 after the third (about 40 minutes) and
+1,212 after the fourth (about 40 minutes), at 22 to 27 GB. It was still in its fifth iteration
+when this record was written, 3 h 40 min in, and
 the build goes on to the flavor ECO, fill and GDS; no top of this flow has been judged by
 sign-off yet, so the top's rows in ``signoff/pending`` stay those of run 11.
 

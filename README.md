@@ -44,7 +44,7 @@ clock-tree pins over 150 ps down from 52 to 4 (placement estimates). Run 17 buil
 the routed run 15 slice's views at commit 5dc81c9 (a flow-placed clock buffer that the balance
 sizes up now takes a free site again): global routing with no overflow and no open clock pin,
 setup +18.1 ps and hold +20.0 ps as the repair reports them with its margins, and detailed
-routing at 8,006 violations after its third iteration when these figures were written; it has
+routing at 1,212 violations after its fourth iteration when these figures were written; it has
 not been judged by sign-off. The repair stage on the routed database was tried on the run 15
 slice for its `electrical` miss (run 17) and stopped in detailed routing.
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
@@ -161,7 +161,8 @@ What is open:
   30 ps and 20 ps, clock nets at double spacing, the long-net buffers); run 17 reached detailed
   routing with setup at +18.1 ps and hold at +20.0 ps at global routing as the repair reports
   them with its margins, and its detailed routing converges more slowly than run 11's (45,349,
-  9,942 and 8,006 violations after the first three iterations, against 25,715, 4,752 and 3,578);
+  9,942, 8,006 and 1,212 violations after the first four iterations, against 25,715, 4,752 and
+  3,578 after the first three);
 - the top's insertion delay: on run 17's tree (placement estimates, slow corner) the registers'
   clock arrival reaches a median of 617.3 ps and a maximum of 759.4 ps, of which 310.6 ps is the
   trunk to the spine and the rest seven buffer levels of the register tree; a buffer at the
