@@ -106,8 +106,12 @@ if {$mode eq "func"} {
   # shift give them (the same pins drive the same first stages there, with 0 ps at the earliest):
   # the flow repairs hold in func alone, and without this check it left rst_n to
   # u_rst_sync.stage1_reg at -14.7 ps in capture and shift at FF (run 11).
+  # Their latest arrival is the clock edge itself (0 ps), so that the set_max_delay alone bounds
+  # the path inside the block; every input port then has both a -max and a -min input delay.
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_input_delay {*}$core -max 0 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$register_port -max 0 [get_ports reg_rst_n]
   set_input_delay {*}$register_port -min 0 [get_ports reg_rst_n]
 
 } else {

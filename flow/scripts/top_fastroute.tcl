@@ -67,5 +67,78 @@ foreach inst [$block getInsts] {
 }
 puts "top_fastroute.tcl: [llength $phc_grt_obstructions] slices routed against their abstract without M6"
 
+# THE SLICES' RINGS
+# A slice's abstract obstructs M1 to M6 over its core only, the same rectangle on each layer, which
+# leaves a ring of about 1.1 um inside its outline free; the slice's M6 supply straps run across
+# that ring to the outline. Detailed routing of the run 17 top used the rings beside the channel
+# between the slices and ended after 64 iterations with 5 violations there, each a wire that
+# reached from a ring into the slice's obstruction or its VSS strap (M6 shorts of net39882,
+# net42398 and net38351, an M4 spacing of net49681, all at x = 194.41 um). The rings are closed
+# to routing on M1 to M6 by obstructions of the top's own, which stay for detailed routing. The
+# core rectangle is read from the M5 obstruction, since the copy for global routing has no M6 one.
+proc phc_ring_strips {inst} {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set core {}
+  foreach obs [$master getObstructions] {
+    if {[[$obs getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    if {[llength $core]} {
+      error "top_fastroute.tcl: [$inst getName] has more than one M5 obstruction in its abstract"
+    }
+    set x0 [$obs xMin]
+    set y0 [$obs yMin]
+    set x1 [$obs xMax]
+    set y1 [$obs yMax]
+    switch [$inst getOrient] {
+      R0 {}
+      MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+      MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+      R180 {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      default { error "top_fastroute.tcl: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    set core [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+      [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+  }
+  if {[llength $core] != 4} {
+    error "top_fastroute.tcl: [$inst getName] has no M5 obstruction in its abstract"
+  }
+  lassign $core cx0 cy0 cx1 cy1
+  set bx0 [$box xMin]
+  set by0 [$box yMin]
+  set bx1 [$box xMax]
+  set by1 [$box yMax]
+  set strips {}
+  if {$cx0 > $bx0} { lappend strips [list $bx0 $by0 $cx0 $by1] }
+  if {$cx1 < $bx1} { lappend strips [list $cx1 $by0 $bx1 $by1] }
+  if {$cy0 > $by0} { lappend strips [list $cx0 $by0 $cx1 $cy0] }
+  if {$cy1 < $by1} { lappend strips [list $cx0 $cy1 $cx1 $by1] }
+  return $strips
+}
+
+set tech [[ord::get_db] getTech]
+set ring_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "phc_slice_grt"} {
+    continue
+  }
+  foreach strip [phc_ring_strips $inst] {
+    foreach layer_name {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$strip
+      incr ring_count
+    }
+  }
+}
+if {!$ring_count} {
+  error "top_fastroute.tcl: no ring left to close around the slices"
+}
+puts "top_fastroute.tcl: $ring_count ring obstructions around the slices on M1 to M6"
+
 # Every clock net at double spacing (top_clock_ndr.tcl).
 source [file join [file dirname [info script]] top_clock_ndr.tcl]
