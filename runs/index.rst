@@ -279,11 +279,11 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `17 <run17_top_on_routed_slice.rst>`_
      - phc_top on the routed run 15 slice; phc_slice repair trial
      - 679e59d
-     - top: detailed routing, restarted from global routing on 14 threads, 64 iterations, 5 violations left; final stage and sign-off started after the record; slice: the routed-database repair, stopped in detailed routing; trials of the top's trunk and the slice's tree
-     - top: +18.1 ps at global route as the repair reports it with its 30 ps margin (1 endpoint under it); slice repair: +7.3 ps (flow's extraction)
-     - not recorded
-     - top: +20.0 ps at global route; slice repair: +5.6 ps
+     - top: detailed routing, restarted from global routing on 14 threads, 64 iterations, 5 violations left; flavor ECO, fill, GDS; sign-off FAIL, 14 checks passed; slice: the routed-database repair, stopped in detailed routing; trials of the top's trunk and the slice's tree
+     - top: -12.9 ps in func at SS (sign-off, 1 endpoint; +18.1 ps at global route as the repair reports it with its 30 ps margin); slice repair: +7.3 ps (flow's extraction)
+     - -12.9 ps (sign-off)
+     - top: +10.8 ps at FF (sign-off); slice repair: +5.6 ps
      - 0
      - top: 45,349, 9,942, 8,006, 1,212, 343, 130, 65, 60, 60, 8, 6 and at the end 5 (M6 shorts and one M4 spacing at two slices' west edges); slice repair: 17,069 after the first
-     - not recorded
-     - not recorded
+     - top: 55,577 placed cells (sign-off)
+     - top: 7,959.6 um2 (sign-off)

@@ -187,7 +187,7 @@ them), so its guides may lead a wire onto M6 over a slice's edge, which detailed
 slices' own abstract, cannot then keep clear. The flow stopped after routing on a stamp that
 named a file removed meanwhile (``eco.tcl``); the final stage (flavor ECO, fill, GDS) was then run
 on its own, with the run 17 flow's own commands (``make top-final -o`` on the final stamp), and
-sign-off was started on its result. Sign-off's figures for this top are not in this record.
+sign-off was run on its result (below).
 
 The final stage, on the flow's extraction at the slow corner with the slices' routed views: setup
 -46.9 ps and 99 pins over the slew limit before the flavor ECO; 166 drivers swapped (27 pins left
@@ -212,7 +212,88 @@ the routed top (``make hold-buffers slvt-share channel-check scan-check reset-ch
    * - channels between slices
      - 9.49 um (at most 10 um)
 
-B0 fit and the flat timing and port-skew checks read sign-off's SPEF and were not run.
+Sign-off of the run 17 top
+--------------------------
+
+``signoff run signoff/phc_top.toml -j 12 --record`` on the final stage's result, at commit
+21e0896 (signoff 1.6d; a first start was ended with the session, the second ran whole in 31
+minutes): SIGNOFF FAIL, 14 checks passed. Against run 11, the fault of the cloned clock gate is
+gone, and with it every failure it caused: structure, equiv, crossings, rtl, constrained,
+gatesim (25 of 25) and power pass and only fail on their pending rows, which now have nothing to
+hold (the rows are removed). ``ir`` is judged for the first time since run 06 and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 17 top (sign-off)
+   * - slack
+     - setup -12.9 ps in func at SS at 1 of 17,200 endpoints (``u_slice2/rsp_valid`` to
+       ``eng_rsp[136]_reg/D``); TT +177.9 ps, FF +253.2 ps; hold +28.7 ps SS, +23.5 ps TT,
+       +10.8 ps FF in every mode (run 11: -69.3 ps, hold -7.3 ps at FF)
+   * - clocks
+     - port-register skew in func 87.7 ps at SS against 58.8 ps, 10 of 2,100 port registers over
+       (``eng_rsp[103]_reg/CLK`` at 598.1 ps against a mean of 510.4 ps), 79.2 ps TT and 73.2 ps
+       FF (2 over); clock-pin slew 84.9 ps at TT at 1 of 7,526 pins
+       (``u_pb_if.u_read.spare_write_ptr_reg/CLK``; run 11: 122 pins, 128.1 ps)
+   * - electrical
+     - slew over 150 ps at 27 pins at SS, 7 at TT, 6 at FF; worst ``scan_out[10]`` 186.7 ps and
+       ``eng_rsp_valid[3]`` 185.3 ps (run 11: 79 pins, 277.0 ps); capacitance passes
+   * - routing, lvs
+     - the router's 5 violations; lvs reads the one short to VSS among them (``net39882`` on V6 at
+       (194.896, 67.152) um)
+   * - sdc
+     - ``rst_n`` and ``reg_rst_n`` carry only -min input delays in func
+   * - ir
+     - 1.36% (9.5 mV) static drop against the top's 1.5% (passes)
+   * - power
+     - 208.4 mW at the workload, 191.9 mW of it the SRAMs' and slices' (an estimate: typical-only
+       SRAM views)
+   * - drc
+     - passes, 0 violations
+   * - levels
+     - open: the run 15 slice ends OPEN
+   * - passed
+     - lock, design, bench, size, placement, coverage, grid, macros, parasitics, corners,
+       mutants, exceptions, drc, goals
+
+Each output port over the slew limit has its driver far from its pin: ``scan_out[10]`` (pin at
+x = 0 beside slice 2) behind a BUFx4 89 um away, ``eng_rsp_valid[3]`` and ``eng_rsp[147]``
+behind BUFx16f long-wire buffers 116 to 123 um from their pins on the north edge,
+``pb_wr_data[166]`` behind a BUFx3 88 um away (read from the final database). The flavor ECO
+cannot mend those: a faster flavor of the same size does not drive that wire. The repair in the
+routing session, which sizes and buffers, has not been run at the top.
+
+The own checks that read sign-off's SPEF (``make b0-fit flat-timing port-skew``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 17 top on the run 15 slice
+   * - B0 fit
+     - passes: 0 cells for hold endpoints under 10 ps and 836 for transition, against 1,111 (2%
+       of 55,577); the slice 227 against 779
+   * - flat timing
+     - slow setup -6.2 ps at one endpoint (``u_slice2/rsp_valid_reg/QN`` to
+       ``eng_rsp[136]_reg/D``), slow hold +18.3 ps, fast setup +260.2 ps, fast hold +4.3 ps; across
+       the slice pins fast hold +30.3 ps (run 11: -61.4 ps and -16.9 ps)
+   * - port-register skew and insertion
+     - insertion 639.3 ps slow against 595 ps (518.0 ps typical, 447.8 ps fast pass); skew 151.7
+       ps slow (``eng_rsp[273]_reg`` at 487.6 ps to ``eng_rsp[103]_reg`` at 639.3 ps, both top
+       registers), 133.2 ps typical, 122.2 ps fast; 176 of 9,343 port registers more than 50 ps
+       from their mean slow, 39 typical and fast (run 11: 664.0 ps, 137.3 ps, 49)
+
+The routing violations' cause, read from the database and the slice's abstract: the abstract
+obstructs M1 to M6 over the slice's core only, from 1.08 um inside its outline, and the slice's
+M6 supply straps run across that ring to the outline. In the top the ring beside the channel is
+free for routing, and each of the five violations is a wire in it that reached into the
+obstruction or onto the VSS strap (``net39882``'s M6 piece ends on a V6 at x = 194.896 um,
+inside the obstruction). The guess above, that global routing led the wires there, does not
+hold: global routing's stand-in M6 obstruction covers the whole outline. The rings are now
+closed to routing on M1 to M6 by obstructions of the top's own (``top_fastroute.tcl``, commit
+86684d8); global routing of run 17's tree with them ends with no overflow (1,246,685 um against
+1,240,666 um of wire), and the next build routes with them.
 
 Flat checks on placement estimates
 ----------------------------------

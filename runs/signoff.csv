@@ -21,15 +21,16 @@ phc_top,bench_pb_read_cycles_per_line_stalled,3.352
 phc_top,bench_pb_write_cycles_per_line,2
 phc_top,bench_pb_write_cycles_per_line_stalled,2
 phc_top,bench_slice_access_rate,1
-phc_top,cell_area_um2,8061.88
+phc_top,cell_area_um2,7959.59
 phc_top,core_area_um2,167559
 phc_top,die_area_um2,169382
-phc_top,excepted_endpoints,596
-phc_top,exceptions,9
-phc_top,hold_slack_ns,-0.014721
+phc_top,excepted_endpoints,590
+phc_top,exceptions,8
+phc_top,hold_slack_ns,0.010794
 phc_top,max_delays_ns,30.352
 phc_top,period_ns,1.176
-phc_top,setup_slack_ns,-0.069319
+phc_top,power_mw,208.386
+phc_top,setup_slack_ns,-0.012941
 phc_top,synth_cells,32241
-phc_top,timed_endpoints,53612
-phc_top,wire_length_um,1.20605e+06
+phc_top,timed_endpoints,53617
+phc_top,wire_length_um,1.14831e+06

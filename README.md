@@ -26,34 +26,21 @@ and a flavor ECO on the routed database that swaps in place, without new wires, 
 slow data pins and the cells of paths short of setup. Sign-off ends OPEN on it, with 26 checks
 passed (setup +23.5 ps at SS, hold +4.3 ps at FF, clock-pin slew 39.2 ps at TT against 60 ps,
 against run 10's 73.8 ps) and only `electrical` is open: 7 loads of one 37-load net read 152.0
-ps at FF against 150 ps, behind a BUFx10 that is already SLVT. The top was last routed in run
-11, on the run 10 slice, at the flow of commit 00a7cc7 (its stages equal those of 553966e and
-3c5e4c3), with no routing violation, and judged by a whole sign-off run: setup -69.3 ps at SS
-(24 endpoints; -217.2 ps in run 06), hold -7.3 ps at FF in func, the port registers within the
-window at every corner (140.1 ps of skew in run 06), and `routing` and `macros` pass. One fault
-breaks that layout: the repair after the tree cloned the clock gate `_53370_` and left the
-clone's clock pin open, so one register takes no clock, and sign-off's `structure`, `crossings`,
-`equiv`, `rtl`, `constrained`, `gatesim` and `power` fail on it (`ir` is not judged without the
-workload). The run ended SIGNOFF FAIL (15 checks passed, drc among them on 350 sampled windows
-of 1,749). The top's flow has changed since (no gate cloning and a stop on an open clock pin,
-commit 99835bc; the reset pins' hold check in func; repair margins of 30 ps setup and 20 ps
-hold; every clock net at double spacing; a buffer for each far group of loads on a long clock
-net, commit b77da52). Built with these on the run 15 slice's placed and tree views (run 16), it
-reached the end of global routing with no overflow, no open clock pin, 420 hold buffers and
-clock-tree pins over 150 ps down from 52 to 4 (placement estimates). Run 17 builds it again on
-the routed run 15 slice's views at commit 5dc81c9 (a flow-placed clock buffer that the balance
-sizes up now takes a free site again): global routing with no overflow and no open clock pin,
-setup +18.1 ps and hold +20.0 ps as the repair reports them with its margins, and detailed
-routing, in 64 iterations (5 h 12 min), down to 5 violations from 45,349 after the first, all
-at the west edges of two slices (four M6 shorts on three repair-buffer nets, one M4 spacing).
-Its flavor ECO, fill and GDS followed (the flow's
-extraction at SS: setup -46.9 ps before the ECO and -12.9 ps after it swapped 408 cells, hold +8.5
-ps, 27 pins over 150 ps of slew, mostly output ports), and on it the scan shift simulation passes
-through all 24 chains and the four-state reset check passes on the gate netlists; sign-off was
-running on it when these figures were written, so it has not been judged by sign-off. The
-flow at HEAD differs from run 17's (commit 5dc81c9) in steps that no build has run yet: the
-repair on the routed design in the slice's detailed-routing session, the slice's delay-buffer
-trim and the buffer at the top's clock port (trials in run 17).
+ps at FF against 150 ps, behind a BUFx10 that is already SLVT. The top was last
+built in run 17, on the routed run 15 slice, at the flow of commit 5dc81c9, and judged by a whole
+sign-off run at commit 21e0896: SIGNOFF FAIL with 14 checks passed. Its figures: setup -12.9 ps at
+SS at one endpoint (a slice output across the spine; -69.3 ps on 24 in run 11), hold +10.8 ps at
+FF, static IR drop 1.36% against 1.5%, drc clean, and `structure`, `equiv`, `crossings`, `rtl`,
+`constrained`, `gatesim`, `power` and `ir` pass now that no clock gate is cloned (they failed in
+run 11 on the clone with an open clock pin). Open at the top: `slack` (that endpoint),
+`clocks` (port-register skew 87.7 ps at SS against 58.8 ps at 10 of 2,100 port registers; one
+clock pin at 84.9 ps at TT against 60 ps), `electrical` (27 pins over 150 ps at SS, worst output
+ports whose drivers stand 89 to 123 um from their pins), `routing` and `lvs` (5 violations that
+detailed routing left at two slices' west edges, one a short to VSS), `sdc` (the reset pins had no
+-max input delay in func) and `levels` (the slice is OPEN). The flow at HEAD differs from run 17's
+in steps that no finished build has run yet: the repair on the routed design in the slice's
+detailed-routing session, the slice's delay-buffer trim, the buffer at the top's clock port, the
+slices' rings closed to the top's routing and the reset pins' -max input delay.
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
@@ -67,31 +54,31 @@ gate-level runs: the slice's assertions wait for the first reset (commit 679e59d
 | level | die | core | utilization (cells, SRAMs, slices and taps over the core) |
 |---|---|---|---|
 | `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.0% at the floorplan, 58.5% routed (run 15) |
-| `phc_top` | 520.61 x 325.35 um | 518.45 x 323.19 um (1.60:1) | 53% at the floorplan and placed, 55% routed (92,204 um2, run 11) |
+| `phc_top` | 520.61 x 325.35 um | 518.45 x 323.19 um (1.60:1) | 53% at the floorplan and placed (run 11), 55.0% routed (run 17) |
 
 The slice's figures below are run 15's unless another run is named. The top's, and every figure
-measured flat across both levels, are run 11's, whose top is built on the run 10 slice.
+measured flat across both levels, are run 17's, whose top is built on the run 15 slice.
 
 | target (statement of work, architecture plan) | measured | run |
 |---|---|---|
-| 850 MHz (1.176 ns) at SS, setup | slice: +23.5 ps in func at SS (sign-off, extracted, run 15); top: -69.3 ps in func at SS, 24 of 17,201 endpoints, 527 ps in all (sign-off; -217.2 ps in run 06); flat across both levels: -61.4 ps, TNS -374.4 ps: not met | 15, 11 |
-| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.3 ps at FF (sign-off, run 15); top: -7.3 ps at FF in func (7 endpoints), and `rst_n` to the reset synchronizer -14.7 ps at FF in capture and shift (sign-off); flat across both levels: +12.7 ps slow, -16.9 ps fast (TNS -477.1 ps): not met | 15, 11 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 264.9 ps at SS from the slice pin (the run 15 routed views with their parasitics), its port registers' 304.0 ps (sign-off, run 15); flat across both levels on the sign-off SPEF: insertion up to 664.0 ps slow, 542.4 ps typical, 474.2 ps fast; port-register skew 137.3 ps slow, 127.3 ps typical, 126.7 ps fast (842.2 ps and 323.8 ps slow in run 06): not met | 15, 11 |
-| port registers within 50 ps of their mean across levels | slice sign-off: 40.7 ps at SS against 58.8 ps (run 15); top sign-off: within 58.8 ps of their mean at every corner (passes; 140.1 ps at SS in run 06); flat across both levels: 49 of 9,342 port registers more than 50 ps from their mean at the slow corner, 66 typical, 256 fast (6,945 slow in run 06): not met | 15, 11 |
-| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 7 data pins at 152.0 ps at FF, loads of one net behind an SLVT BUFx10 (run 15; run 10 passed), every port buffered; clock pins 39.2 ps at TT, none over (run 15; 73.8 ps in run 10): not met. Top: 79 pins over 150 ps at SS, worst the inputs of the register tree's leaf buffers on the spine's trunk (277.0 ps); clock pins 128.1 ps at TT at 122 of 7,525 (packet-buffer column): not met | 15, 11 |
+| 850 MHz (1.176 ns) at SS, setup | slice: +23.5 ps in func at SS (sign-off, extracted, run 15); top: -12.9 ps in func at SS at 1 of 17,200 endpoints (sign-off; -69.3 ps on 24 in run 11); flat across both levels: -6.2 ps at one endpoint (-61.4 ps in run 11): not met | 15, 17 |
+| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.3 ps at FF (sign-off, run 15); top: met in every mode, +10.8 ps at FF (sign-off; -7.3 ps in run 11); flat across both levels: +18.3 ps slow, +4.3 ps fast | 15, 17 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 264.9 ps at SS from the slice pin (the run 15 routed views with their parasitics), its port registers' 304.0 ps (sign-off, run 15); flat across both levels on the sign-off SPEF: insertion up to 639.3 ps slow, 518.0 ps typical, 447.8 ps fast; port-register skew 151.7 ps slow, 133.2 ps typical, 122.2 ps fast (664.0 ps and 137.3 ps slow in run 11): not met | 15, 17 |
+| port registers within 50 ps of their mean across levels | slice sign-off: 40.7 ps at SS against 58.8 ps (run 15); top sign-off: 87.7 ps at SS against 58.8 ps at 10 of 2,100 port registers, 79.2 ps TT and 73.2 ps FF at 2 (passed in run 11); flat across both levels: 176 of 9,343 port registers more than 50 ps from their mean at the slow corner, 39 typical, 39 fast (49 slow in run 11): not met | 15, 17 |
+| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 7 data pins at 152.0 ps at FF, loads of one net behind an SLVT BUFx10 (run 15; run 10 passed), every port buffered; clock pins 39.2 ps at TT, none over (run 15; 73.8 ps in run 10): not met. Top: 27 pins over 150 ps at SS, worst output ports whose drivers stand far from their pins (186.7 ps); clock pins: one at 84.9 ps at TT (run 17; 79 data pins and 122 clock pins over in run 11): not met | 15, 17 |
 | hold buffers under 10% of cell area | slice 7.50% (5,651 buffers, 412.0 um2, routed, run 15); top 5.09% (5,545 buffers, 404.8 um2 of 7,959.6 um2, routed, run 17) | 15, 17 |
 | SLVT at most 25% of cells | slice 0.53% (205 of 38,960 cells, run 15); top 2.15% (1,195 of 55,577, run 17) | 15, 17 |
 | starting utilization 54% in each slice | 54.0% | 07 |
 | channels between slices at most 10 um | 9.49 um on the routed top | 11, 17 |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV, run 15); top not judged in run 11 (the workload fails on its final netlist); run 06 read 7.34% on VSS in one row whose rail had no via over 183.9 um (the grid since mended, the longest run 5.4 um) | 15, 11, 06 |
-| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 15, 11 |
-| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,960 routed (run 15); top 32,256 after synthesis, 55,380 standard cells routed | 15, 11 |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV, run 15); top 1.36% (9.5 mV, run 17; run 06 read 7.34% before the grid was mended) | 15, 17 |
+| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 15, 17 |
+| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,960 routed (run 15); top 32,241 after synthesis, 55,577 placed standard cells routed (run 17) | 15, 17 |
 | `MSHR_ENTRIES` 8 to 24, nearest 24,000 cells | 8 | 01, 02 |
 | hit latency at most 7 cycles | exactly 7, asserted by the bench | 00 |
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 10 |
-| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim (24 of 24) pass (runs 10 and 15); top sign-off: bench, coverage and mutants pass, and gatesim passes 16 of 24 runs: the 8 runs on the final netlist fail on the register without a clock (run 11); top coverage: lines 97.7%, branches 97.4% (run 06) | 15, 11, 06 |
+| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim (24 of 24) pass (runs 10 and 15); top sign-off: bench, coverage (lines 97.7%, branches 97.4%), mutants and gatesim (25 of 25, the final netlist's runs among them) pass (run 17) | 15, 17 |
 | scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (runs 10 and 15) and through all 24 chains of the routed top (run 17; 23 of 24 in run 11, whose chain 16 held a register without a clock) | 15, 17 |
-| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 218 hold and 715 transition cells, 933 against 1,107 (passes; 2,495 against 1,163 in run 06) | 15, 11 |
+| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 15, 17 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -107,11 +94,12 @@ What is closed:
   corners, parasitics, sdc, constrained, exceptions, slack (setup +23.5 ps, hold +4.3 ps) and
   clocks (clock-pin slew 39.2 ps at TT) pass; antenna is not applicable, the kit having no
   antenna rules;
-- the top's sign-off run (run 11, on the run 10 slice): lock, design, bench, size, coverage,
-  mutants, placement, grid, macros (now with the routed slice's abstract), routing (no
-  violation), drc (350 sampled windows of 1,749), lvs, corners, parasitics, sdc and exceptions
-  pass; antenna is not applicable; the port registers lie within 58.8 ps of their mean at every
-  corner (`clocks`);
+- the top's sign-off run (run 17, on the run 15 slice): lock, design, bench, size, placement,
+  coverage, grid, macros, parasitics, corners, mutants, exceptions, drc and goals pass; every item
+  of structure, equiv, crossings, rtl, constrained, gatesim (25 of 25), power and ir (1.36%
+  static drop) passes, and those checks failed only on their pending rows from run 11, which had
+  nothing left to hold and are removed; hold passes in every mode and corner (+10.8 ps at FF);
+  antenna is not applicable;
 - the project's own checks, each seen to fail on a bad input: scan shift simulation
   (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register skew,
   hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`), and the flow's stop on
@@ -122,32 +110,34 @@ What is closed:
   check on its gate netlist, hold-buffer area, SLVT share, B0 fit and the scan check pass. On the
   run 17 top (on the run 15 slice) the scan check passes on all 24 chains, and the reset check on
   both gate netlists, hold-buffer area (5.09%), SLVT share (2.15%) and channel width (9.49 um)
-  pass; B0 fit and the flat checks wait for its sign-off SPEF. The floorplan
+  pass, and B0 fit passes (836 cells against 1,111); the flat timing and port-register checks
+  run on it and fail (listed under What is open). The floorplan
   check's rule on rail vias was seen to fail on the run 06 top and the run 05 slice, and passes on
   the run 07 slice and on the run 11 top's placement (every rule but the scan chains' length,
   which is listed in `signoff/pending`; the longest rail run without a via 5.4 um).
 
 What is open:
-- the run 11 top's open clock pin: the repair after the tree cloned the clock gate `_53370_`
-  and left the clone's clock pin unconnected, so `u_pb_if.u_read.queued_line[2][9]_reg` takes no
-  clock; `structure`, `crossings`, `equiv`, `rtl`, `constrained`, `gatesim` (8 of the final
-  netlist's runs) and `power` fail on it, `ir` is not judged without the workload, and the own
-  scan check fails the chain that holds it. The flow now skips gate cloning at the top and stops a
-  step that leaves a clock pin open (commit 99835bc); the top has not been rebuilt with it;
-- the top's `slack`: setup -69.3 ps at SS on 24 endpoints, from slice outputs across the spine
-  to the engine strips' response registers; hold -7.3 ps at FF in func, and `rst_n` to the reset
-  synchronizer -14.7 ps at FF in capture and shift (run 11); flat timing across both levels reads
-  -61.4 ps setup slow and -16.9 ps hold fast;
-- the top's `clocks`: clock-pin slew 128.1 ps at TT against 60 ps at 122 of 7,525 pins in the
-  packet-buffer column (run 11); the port registers' window passes;
-- the top's `electrical`: 79 pins over 150 ps at SS, worst the inputs of the register tree's leaf
-  buffers on the spine's trunk (277.0 ps) (run 11);
-- the top's `ir`: not judged on run 11; run 06 read 7.34% on VSS against 1.5% from one row's rail
-  without vias, and the grid has since been mended (longest run 5.4 um);
-- port-register skew and insertion across both levels (own check, flat, run 11): insertion up
-  to 664.0 ps at the slow corner against 595 ps, skew 137.3 ps slow, 127.3 ps typical, 126.7 ps
-  fast against 100 ps, and 49 of 9,342 port registers more than 50 ps from their mean at the slow
-  corner (256 fast); run 06 read 842.2 ps, 323.8 ps and 6,945;
+- the top's `slack`: setup -12.9 ps in func at SS at one endpoint, `u_slice2/rsp_valid` to
+  `eng_rsp[136]_reg/D` across the spine (run 17); flat timing across both levels reads -6.2 ps
+  on the same path;
+- the top's `clocks`: port-register skew 87.7 ps at SS against 58.8 ps, 10 of 2,100 port
+  registers over (`eng_rsp[103]_reg` at 598.1 ps against a mean of 510.4 ps), 79.2 ps at TT and
+  73.2 ps at FF with 2 over; one clock pin at 84.9 ps at TT against 60 ps (run 17);
+- the top's `electrical`: 27 pins over 150 ps at SS, 7 at TT and 6 at FF, worst output ports
+  whose drivers stand 89 to 123 um from their pins (`scan_out[10]` 186.7 ps); the flavor ECO
+  cannot size or buffer, and the repair in the routing session has not been run at the top
+  (run 17);
+- the top's `routing` and `lvs`: 5 violations left by detailed routing at the west edges of
+  slices 1 and 3, in the 1.1 um ring between a slice's outline and its abstract's obstruction
+  (one an M6 short to VSS); the rings are closed to the top's routing since commit 86684d8, and
+  global routing with them ends with no overflow; not yet detail-routed;
+- the top's `sdc`: the reset pins had only -min input delays in func; the SDC gives them a -max
+  since commit 86684d8, not yet built;
+- port-register skew and insertion across both levels (own check, flat, run 17): insertion up
+  to 639.3 ps at the slow corner against 595 ps, skew 151.7 ps slow, 133.2 ps typical, 122.2 ps
+  fast against 100 ps (the earliest and latest are both top registers, `eng_rsp[273]_reg` and
+  `eng_rsp[103]_reg`), and 176 of 9,343 port registers more than 50 ps from their mean at the
+  slow corner (39 typical and fast); run 11 read 664.0 ps, 137.3 ps and 49;
 - `levels` at the top stays open while the slice's run is not PASS (run 15 ends OPEN on
   `electrical`);
 - the slice's `electrical`: 7 loads of one 37-load net read 152.0 ps at FF against 150 ps in
@@ -163,23 +153,11 @@ What is open:
   routed with it yet;
 - the slice's detailed routing with the clock leaves at double spacing needs 19 iterations and
   up to 38 GB (run 15); the top's detailed routing cannot run beside it on this machine;
-- the top's clock tree: 28 nets longer than 100 um behind run 11's electrical misses (run 14).
-  A buffer now goes to each far group of loads on a long clock net (commit b77da52): clock-tree
-  pins over 150 ps fell from 52 to 4 at placement estimates (run 16), not yet judged on a routed
-  top. The insertion delay is set by the trunk (245 ps from the port to the hub) and five levels
-  of the register tree, and is unchanged by it. Holding the tree's upper nets to M6 and M7 left
-  global routing with overflow (run 16);
-- the top has not been judged on the run 15 slice or with its flow changes since run 11 (no gate
-  cloning, the stop on an open clock pin, the reset pins' hold check in func, repair margins of
-  30 ps and 20 ps, clock nets at double spacing, the long-net buffers); run 17 reached detailed
-  routing with setup at +18.1 ps and hold at +20.0 ps at global routing as the repair reports
-  them with its margins; its detailed routing converges more slowly than run 11's (45,349,
-  9,942, 8,006 and 1,212 violations after the first four iterations, against 25,715, 4,752 and
-  3,578 after the first three) and ended after 64 iterations at 5: wires at the west edges of
-  slices 1 and 3 on M6 short against the slices' own M6 (three nets of repair buffers), and one
-  M4 spacing there; the router's stubborn-tile iteration peaked at 44.9 GB of the machine's 47
-  GB. A likely cause, not yet tried: global routing sees the slices without their M6
-  obstruction (`top_fastroute.tcl`), so its guides may lead wires onto M6 over a slice's edge;
+- the top's detailed routing converges more slowly than run 11's (45,349, 9,942, 8,006 and 1,212
+  violations after the first four iterations, against 25,715, 4,752 and 3,578 after the first
+  three) and took 64 iterations (5 h 12 min on 14 threads) in run 17, the last 54 on the five
+  violations in the slices' rings; the router's stubborn-tile iteration peaked at 44.9 GB of the
+  machine's 47 GB;
 - the top's insertion delay: on run 17's tree (placement estimates, slow corner) the registers'
   clock arrival reaches a median of 617.3 ps and a maximum of 759.4 ps, of which 310.6 ps is the
   trunk to the spine and the rest seven buffer levels of the register tree. Three changes were
@@ -191,8 +169,8 @@ What is open:
   flow, not yet built). With the slice's own 264.9 ps from its clock pin to its registers (run
   15), a slice register's arrival sits near 600 ps before any balance; the target needs a
   faster path inside the slice as well as at the top;
-- the slice's hold at FF is +4.3 ps on its own (run 15); flat timing across both levels on the
-  run 10 slice reads -1.5 ps of hold at the slice pins at the fast corner (run 11);
+- the slice's hold at FF is +4.3 ps on its own (run 15); flat timing across both levels reads
+  +4.3 ps of hold at the fast corner and +30.3 ps at the slice pins (run 17);
 - three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
   `full_next`); each changes the slice only under inputs that its protocol forbids, which the
   top never sends (evidence from traces, not a proof; run 07; the same three survive in runs 10
