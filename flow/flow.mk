@@ -107,7 +107,7 @@ route_steps = $(if $(shell test $(1)/5_1_grt.odb -nt $(2) -a $(1)/5_1_grt.sdc -n
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CTS_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,cts_before.tcl cts_after.tcl open_clock_pins.tcl delay_trim.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco_route.tcl eco_extract.tcl)
-SLICE_ROUTE_INPUTS = $(FLOW_SCRIPTS)/clock_leaf_ndr.tcl
+SLICE_ROUTE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,slice_global_route.tcl clock_leaf_ndr.tcl grt_incremental.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,vt_eco.tcl vt_eco_apply.tcl)
 
 # ECO

@@ -25,7 +25,10 @@ export CTS_CLUSTER_DIAMETER = 25
 # run 10 slice ran round an SRAM's corner on M3 to 73.8 ps at its pins (TT) against sign-off's
 # 60 ps. A double-width rule (run 12) broke the kit's width tables and detailed routing did not
 # converge (16,769 violations when stopped); double spacing keeps the width legal.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_leaf_ndr.tcl
+# The incremental global routes after the stage's repairs may end a few tracks over capacity
+# (grt_incremental.tcl): on the run 18 slice the one after the hold repair stopped the flow,
+# while a whole route of the same design ended with no overflow.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The routing session repairs the routed design on extracted parasitics and routes the touched
