@@ -192,8 +192,10 @@ first stage of a synchronizer. The top has 24 chains: chains 0 to 15 pass
 through the slice chains (1,642 flops each, over the plan's about 1,600),
 chains 16 to 22 hold the top's ``clk`` flops and chain 23 its ``reg_clk``
 flops. Shift runs at 100 MHz, and every scan port
-has 40% of the 10 ns period outside the block. The positions of the test pins
-are set by the pin placement of the first floorplan and are not fixed yet.
+has 40% of the 10 ns period outside the block. The test pins stand on the
+west edge where it faces the spine (0.40 to 0.47 of the edge, M4), beside
+the reset pins; their positions are those of ``flow/scripts/top_pins.tcl``
+and are not fixed for chip integration yet.
 
 Not yet delivered
 -----------------

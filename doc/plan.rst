@@ -611,8 +611,11 @@ Top level:
   centre line, in R0, with their pins facing west onto the interface logic.
   The ``pb_*`` pins are spread along the east edge on M4.
 - Dispatch, the register port and the registers sit at the west end of the
-  spine, with the ``disp_*`` and ``reg_*`` pins on the west edge (M4). The
-  ``clk`` pin is at the south end of the west edge.
+  spine, with the ``disp_*`` and ``reg_*`` pins on the west edge (M4), where
+  it faces the spine (0.40 to 0.60 of the edge), together with the reset,
+  test and scan pins. The ``clk`` pin is at the south end of the west edge.
+  The buffers that the flow puts on the ports stand at the core's edge
+  beside their pins.
 - The pins of engine k (k = 0 to 3) take the k-th quarter of the north edge,
   and those of engine k + 4 the k-th quarter of the south edge, on M5.
 - The slices are placed as slice 0 MX (north-west), slice 1 R180

@@ -235,7 +235,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	$(ORFS_TOP) SLICE_VIEWS=$(TOP_FLOORPLAN_VIEWS) do-1_synth do-floorplan
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/phc_top/config.mk $(PLACE_INPUTS),$(SETTINGS))
+	$(call write_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/phc_top/config.mk $(PLACE_INPUTS) $(FLOW_SCRIPTS)/top_after_global_place.tcl,$(SETTINGS))
 
 $(TOP_PLACED_ODB): $(TOP_STAMPS)/place
 	rm -f $(TOP_RESULTS)/3_*

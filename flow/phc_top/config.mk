@@ -67,7 +67,8 @@ export SCAN_BLOCK_CHAIN = $(shell awk '{ if ($$4 > longest) longest = $$4 } END 
 export SCAN_CHAIN_LIMIT = 1600
 export SCAN_BAND = 5
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
+# Port buffers beside their pins (top_after_global_place.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_after_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/before_resize.tcl
 
 # PLACEMENT
