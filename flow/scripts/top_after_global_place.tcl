@@ -3,12 +3,15 @@
 source [file join [file dirname [info script]] after_global_place.tcl]
 
 # PORT BUFFERS AT THEIR PINS
-# Global placement pulls each port's buffer (buffer_ports: input*, output*) towards its logic,
-# so the wire from the buffer to its pin was up to 123 um long on the run 17 top, and output
-# ports read up to 186.7 ps of slew at SS against 150 ps at sign-off. Each buffer moves to the
-# core's edge beside its pin, so that the long wire lies between the logic and the buffer,
-# inside the block, where the repair after placement buffers it. Detailed placement then
-# legalizes them.
+# Global placement pulls each port's buffer towards its logic, so the wire from the buffer to its
+# pin was up to 123 um long on the run 17 top, and output ports read up to 186.7 ps of slew at SS
+# against 150 ps at sign-off. The port's buffer is the one buffer on the port's net: the one that
+# buffer_ports put there (input*, output*), or one that the repair in timing-driven placement put
+# between it and the pin (wire*, place*; 721 of the 1,574 ports so buffered in the run 18
+# trial). Each buffer moves to the core's edge beside its pin, so that the long wire lies between
+# the logic and the buffer, inside the block, where the repair after placement buffers it.
+# Detailed placement then legalizes them. They are kept from the later repairs (dont-touch), so
+# that none takes a port's buffer out or puts another between it and the pin.
 proc phc_port_buffers_to_pins {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -24,7 +27,7 @@ proc phc_port_buffers_to_pins {} {
       continue
     }
     set inst [[lindex $iterms 0] getInst]
-    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set pin [$bterm getBBox]
@@ -36,12 +39,13 @@ proc phc_port_buffers_to_pins {} {
     lassign [$inst getLocation] x0 y0
     set distance [expr {max($distance, abs($x - $x0) + abs($y - $y0))}]
     $inst setLocation $x $y
+    $inst setDoNotTouch 1
     incr moved
   }
   if {!$moved} {
     error "top_after_global_place.tcl: no port buffer found"
   }
-  puts "top_after_global_place.tcl: $moved port buffers moved beside their pins, the farthest\
-    by [format %.1f [expr {$distance / 1000.0}]] um"
+  puts "top_after_global_place.tcl: $moved port buffers moved beside their pins and kept from\
+    the repairs, the farthest moved by [format %.1f [expr {$distance / 1000.0}]] um"
 }
 phc_port_buffers_to_pins
