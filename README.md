@@ -39,8 +39,12 @@ ports whose drivers stand 89 to 123 um from their pins), `routing` and `lvs` (5 
 detailed routing left at two slices' west edges, one a short to VSS), `sdc` (the reset pins had no
 -max input delay in func) and `levels` (the slice is OPEN). The flow at HEAD differs from run 17's
 in steps that no finished build has run yet: the repair on the routed design in the slice's
-detailed-routing session, the slice's delay-buffer trim, the buffer at the top's clock port, the
-slices' rings closed to the top's routing and the reset pins' -max input delay.
+detailed-routing session, the slice's delay-buffer trim, a whole global route after the slice's
+last repairs, the buffer at the top's clock port, the slices' rings closed to the top's routing,
+the west edge's pins moved to face the spine, the port buffers moved beside their pins and the
+reset pins' -max input delay. Run 18 rebuilds the slice with them from its placement; its
+detailed routing was running when these figures were written, and the top's changes were tried
+up to global routing only (no overflow).
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
@@ -122,7 +126,11 @@ What is open:
   on the same path;
 - the top's `clocks`: port-register skew 87.7 ps at SS against 58.8 ps, 10 of 2,100 port
   registers over (`eng_rsp[103]_reg` at 598.1 ps against a mean of 510.4 ps), 79.2 ps at TT and
-  73.2 ps at FF with 2 over; one clock pin at 84.9 ps at TT against 60 ps (run 17);
+  73.2 ps at FF with 2 over; one clock pin at 84.9 ps at TT against 60 ps (run 17). Read from
+  the database: `eng_rsp[103]_reg` and `eng_rsp[143]_reg` hang on `clk_split_39`, a buffer
+  that the long-net split (`top_clock_split.tcl`) put for two registers 130 um from their leaf
+  buffer in the packet-buffer column's strip tile; 21 of the 44 split buffers drive registers,
+  each adding a stage that the rest of its leaf does not have. Not yet changed;
 - the top's `electrical`: 27 pins over 150 ps at SS, 7 at TT and 6 at FF, worst output ports
   whose drivers stand 89 to 123 um from their pins (`scan_out[10]` 186.7 ps); the flavor ECO
   cannot size or buffer, and the repair in the routing session has not been run at the top
@@ -133,6 +141,20 @@ What is open:
   global routing with them ends with no overflow; not yet detail-routed;
 - the top's `sdc`: the reset pins had only -min input delays in func; the SDC gives them a -max
   since commit 86684d8, not yet built;
+- the top's output ports: on run 17 their drivers stood up to 123 um from their pins, since
+  global placement pulls a port's buffer towards its logic, and the scan outputs on the west
+  edge stood beside slice 2, reached only along its edge. The west edge's pins now face the
+  spine (commit 43e6015) and each port's buffer moves beside its pin after global placement and
+  is kept from the later repairs (commits b97bd86, e466311; 1,574 of the 1,579 ports). A first
+  form that moved only the buffers named by buffer_ports (853) routed globally with no overflow
+  on run 15's slice views, but left 7 of 11 checked outputs driven from 41 to 112 um away by
+  buffers of the placement's repair (run 18 trial); the second form is being tried; neither is
+  detail-routed or judged;
+- the slice's global-routing stage: after its hold repair, run 18's incremental route stopped
+  the flow on a few gcells over capacity, although a whole route of the same design ends with
+  none; the routes after the timing repair and the power recovery now route the whole design
+  again (`flow/scripts/grt_incremental.tcl`), which is a step of the project's own around the
+  stock stage;
 - port-register skew and insertion across both levels (own check, flat, run 17): insertion up
   to 639.3 ps at the slow corner against 595 ps, skew 151.7 ps slow, 133.2 ps typical, 122.2 ps
   fast against 100 ps (the earliest and latest are both top registers, `eng_rsp[273]_reg` and
