@@ -287,3 +287,15 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - top: 45,349, 9,942, 8,006, 1,212, 343, 130, 65, 60, 60, 8, 6 and at the end 5 (M6 shorts and one M4 spacing at two slices' west edges); slice repair: 17,069 after the first
      - top: 55,577 placed cells (sign-off)
      - top: 7,959.6 um2 (sign-off)
+
+   * - `18 <run18_slice_rebuild_and_top_fixes.rst>`_
+     - phc_slice rebuilt from its placement; phc_top fixes tried to global routing
+     - 679e59d
+     - slice: tree with the delay trim, global routing (passes on the fourth start, with a whole route after the last repairs), detailed routing killed for memory in its ninth iteration and started again; top: global routing on the run 15 slice's views with the rings closed, the west pins moved and the port buffers at their pins
+     - slice: +21.4 ps after the tree as the repair reports it with its 20 ps margin; top: +15.9 ps at global route as the repair reports it with its 30 ps margin
+     - not recorded
+     - top: +20.0 ps at global route (652 hold buffers)
+     - slice 0 (whole routes after the last repairs); top 0
+     - slice: 29,960, 7,065, 6,326, 797, 176, 81, 57, 56, 56 (first start)
+     - not recorded
+     - not recorded

@@ -42,9 +42,10 @@ in steps that no finished build has run yet: the repair on the routed design in 
 detailed-routing session, the slice's delay-buffer trim, a whole global route after the slice's
 last repairs, the buffer at the top's clock port, the slices' rings closed to the top's routing,
 the west edge's pins moved to face the spine, the port buffers moved beside their pins and the
-reset pins' -max input delay. Run 18 rebuilds the slice with them from its placement; its
-detailed routing was running when these figures were written, and the top's changes were tried
-up to global routing only (no overflow).
+reset pins' -max input delay. Run 18 rebuilds the slice with them from its placement: its
+first detailed routing reached 56 violations after nine iterations and was killed for memory in
+the stubborn-tile iteration (42.6 GB), and the second, on 10 threads, was running when these
+figures were written; the top's changes were tried up to global routing only (no overflow).
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
@@ -147,9 +148,9 @@ What is open:
   spine (commit 43e6015) and each port's buffer moves beside its pin after global placement and
   is kept from the later repairs (commits b97bd86, e466311; 1,574 of the 1,579 ports). A first
   form that moved only the buffers named by buffer_ports (853) routed globally with no overflow
-  on run 15's slice views, but left 7 of 11 checked outputs driven from 41 to 112 um away by
-  buffers of the placement's repair (run 18 trial); the second form is being tried; neither is
-  detail-routed or judged;
+  on run 15's slice views, but left 7 of 11 checked outputs driven from 41 to 135 um away by
+  buffers of the placement's repair (run 18 trial); the second form's trial was stopped in
+  placement, so it has not been seen; neither is detail-routed or judged;
 - the slice's global-routing stage: after its hold repair, run 18's incremental route stopped
   the flow on a few gcells over capacity, although a whole route of the same design ends with
   none; the routes after the timing repair and the power recovery now route the whole design
