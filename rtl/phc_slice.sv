@@ -94,13 +94,14 @@ module phc_slice
   logic [MSHR_ID_W-1:0] fill_waiting_entry;
   logic [LINE_W-1:0]    mshr_read_line;
   logic [1:0]           mshr_read_way;
-  logic                 sb_full;
+  logic                 sb_stall;
 
   assign schedule = fill_waiting;
 
-  // A full store-buffer bank gets one empty S2 slot in every four cycles, so stores make progress
-  // under a stream of lookups to that bank.
-  assign bubble = sb_full && !schedule && (bubble_wait_q == 2'd0);
+  // A full store-buffer bank that has refused a store, or has waited too long for a free cycle, gets
+  // an empty S2 slot three cycles later, so stores make progress under a stream of lookups to that
+  // bank. No second slot is taken before the first has passed.
+  assign bubble = sb_stall && !schedule && (bubble_wait_q == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -543,7 +544,7 @@ module phc_slice
     .drain_address (drain_address),
     .drain_data    (drain_data),
     .drain_done    (drain_done),
-    .full          (sb_full)
+    .stall         (sb_stall)
   );
 
   // FILL BUFFER

@@ -2,7 +2,8 @@
 module phc_slice_store_buffer
   import phc_pkg::*;
 #(
-  parameter int ROWS = 2                                 // rows a bank
+  parameter int ROWS = 2,                                // rows a bank
+  parameter int STALL_AGE = 8                            // cycles a full bank waits for a free one
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -32,7 +33,7 @@ module phc_slice_store_buffer
   output logic [WAYS-1:0][127:0]  drain_data,
   input  logic [WAYS-1:0]         drain_done,
 
-  output logic                    full                   // some bank has no free row
+  output logic                    stall                  // a full bank needs an empty S2 slot
 );
 
   logic [ROWS-1:0] valid_q [WAYS];
@@ -101,7 +102,23 @@ module phc_slice_store_buffer
     end
   end
 
-  assign full = |bank_full;
+  // STALL REQUEST
+  // A full bank asks for an empty S2 slot once a store has been refused for it, or once it has had
+  // no free row for STALL_AGE cycles. A bank that drains in a cycle that no S2 operation uses asks
+  // for nothing.
+  logic [WAYS-1:0]      refused;
+  logic [WAYS-1:0]      wanted_q;
+  logic [WAYS-1:0][3:0] age_q;
+  logic [WAYS-1:0]      bank_stall;
+
+  always_comb begin
+    for (int b = 0; b < WAYS; b++) begin
+      refused[b] = store && !store_accept && (store_bank == 2'(b));
+      bank_stall[b] = bank_full[b] && (wanted_q[b] || (age_q[b] >= 4'(STALL_AGE)));
+    end
+  end
+
+  assign stall = |bank_stall;
 
   // ROW STATE
   always_comb begin
@@ -122,6 +139,25 @@ module phc_slice_store_buffer
             valid_q[b][r] <= 1'b1;
           end else if (free_row[b][r]) begin
             valid_q[b][r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wanted_q <= '0;
+      age_q <= '0;
+    end else begin
+      for (int b = 0; b < WAYS; b++) begin
+        if (!bank_full[b] || (|free_row[b])) begin
+          wanted_q[b] <= 1'b0;
+          age_q[b] <= '0;
+        end else begin
+          wanted_q[b] <= wanted_q[b] || refused[b];
+          if (age_q[b] != 4'hF) begin
+            age_q[b] <= age_q[b] + 4'd1;
           end
         end
       end
@@ -174,8 +210,9 @@ module phc_slice_store_buffer
     end
   end
 
-  // A full bank frees a row within DRAIN_BOUND cycles, so a retried store finds one.
-  localparam int DRAIN_BOUND = 12;
+  // A full bank frees a row within DRAIN_BOUND cycles, so a retried store finds one: it asks after
+  // STALL_AGE cycles, the slot is empty three cycles later, and up to two installs can come first.
+  localparam int DRAIN_BOUND = STALL_AGE + 6;
 
   logic [WAYS-1:0][4:0] full_age_q;
 

@@ -111,6 +111,12 @@ module phc_tb;
 
   localparam int GEN_NONE = 0;
   localparam int GEN_STREAM = 1;
+
+  // Where a stream's stores go: along the stream, to a random word of a random streamed line with
+  // mask 0xF, or to random words of one row (a quarter of one line) with mask 0xF.
+  localparam int STORE_ALONG = 0;
+  localparam int STORE_RANDOM = 1;
+  localparam int STORE_ROW = 2;
   localparam int GEN_RANDOM = 2;
 
   typedef struct {
@@ -168,6 +174,9 @@ module phc_tb;
   int                  stream_count [ENGINES];
   int                  stream_store_every [ENGINES];   // one store in this many accesses, 0 for loads only
   int                  stream_quarter [ENGINES];       // words of one quarter only, or -1
+  int                  stream_store_to [ENGINES];      // STORE_ALONG, STORE_RANDOM or STORE_ROW
+  logic [LINE_W-1:0]   stream_store_line [ENGINES];    // the line of STORE_ROW
+  int                  stream_store_quarter [ENGINES]; // its quarter, so one bank row
   logic [HANDLE_W-1:0] random_handles [$];
   bit                  reusable [logic [HANDLE_W-1:0]];
   int                  random_release_percent = 6;
@@ -464,6 +473,17 @@ module phc_tb;
     end
     access.request.mask = 4'((n * 7) % 16);
     access.request.data = {8'(engine), 24'(n)};
+    if (access.request.op == ENGINE_STORE && stream_store_to[engine] == STORE_RANDOM) begin
+      line = stream_lines[engine][random_range(0, size - 1)];
+      access.request.handle = line[LINE_W-1:3];
+      access.request.word = {line[2:0], 4'(random_range(0, 15))};
+      access.request.mask = 4'hF;
+    end else if (access.request.op == ENGINE_STORE && stream_store_to[engine] == STORE_ROW) begin
+      line = stream_store_line[engine];
+      access.request.handle = line[LINE_W-1:3];
+      access.request.word = {line[2:0], 2'(stream_store_quarter[engine]), 2'(random_range(0, 3))};
+      access.request.mask = 4'hF;
+    end
     next_id++;
     access.id = next_id;
     access.flags = 0;
@@ -1543,6 +1563,9 @@ module phc_tb;
       stream_count[e] = 0;
       stream_store_every[e] = 4;
       stream_quarter[e] = -1;
+      stream_store_to[e] = STORE_ALONG;
+      stream_store_line[e] = '0;
+      stream_store_quarter[e] = 0;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.176;

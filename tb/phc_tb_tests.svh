@@ -120,9 +120,22 @@
     end
   endtask
 
+  // Status-0 responses per slice-cycle over a window of the hit phase.
+  task automatic hit_window(input string what, input int cycles, output real rate);
+    hit_window_hits = 0;
+    hit_window_cycles = 0;
+    hit_window_on = 1'b1;
+    wait_cycles(cycles);
+    hit_window_on = 1'b0;
+    rate = real'(hit_window_hits) / (4.0 * real'(hit_window_cycles));
+    $display("hit phase, %s: %0d status-0 responses in %0d cycles of four slices, %0.5f", what, hit_window_hits,
+             hit_window_cycles, rate);
+  endtask
+
   // WORKLOAD
   // Prefetch, hit, release and stalled phases; the figures come from the first three.
   task automatic test_workload();
+    real rate;
     logic [HANDLE_W-1:0] resident [SLICES][8];
     logic [HANDLE_W-1:0] late [SLICES][2];
     logic [HANDLE_W-1:0] stalled [SLICES][8];
@@ -180,17 +193,42 @@
       stream_quarter[e] = -1;
       generator[e] = GEN_STREAM;
     end
+    // The figure is the lowest of six windows: stores along the streamed lines, stores to random
+    // words of them, and each engine storing to one row of its own, where the second engine of each
+    // slice takes each quarter of its line in turn, so that in one of those four windows its row
+    // and the first engine's lie in one bank of every slice.
     wait_cycles(200);
-    hit_window_hits = 0;
-    hit_window_cycles = 0;
-    hit_window_on = 1'b1;
-    wait_cycles(2000);
-    hit_window_on = 1'b0;
-    figure = real'(hit_window_hits) / (4.0 * real'(hit_window_cycles));
-    $display("hit phase: %0d status-0 responses in %0d cycles of four slices", hit_window_hits, hit_window_cycles);
+    hit_window("stores along the lines", 2000, figure);
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator unroll_disable */
+      stream_store_to[e] = STORE_RANDOM;
+    end
+    wait_cycles(50);
+    hit_window("stores to random words", 2000, rate);
+    figure = (rate < figure) ? rate : figure;
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator unroll_disable */
+      stream_store_to[e] = STORE_ROW;
+      stream_store_line[e] = stream_lines[e][0];
+      stream_store_quarter[e] = 0;
+    end
+    for (int q = 0; q < 4; q++) begin
+      /* verilator unroll_disable */
+      for (int e = ENGINES / 2; e < ENGINES; e++) begin
+        /* verilator unroll_disable */
+        stream_store_quarter[e] = q;
+      end
+      wait_cycles(50);
+      hit_window($sformatf("stores to a row of each engine, second engine's quarter %0d", q), 1000, rate);
+      figure = (rate < figure) ? rate : figure;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator unroll_disable */
+      stream_store_to[e] = STORE_ALONG;
+    end
     $display("FIGURE slice_access_rate %0.3f", figure);
     if (figure < 1.0) begin
-      fail($sformatf("slice_access_rate %0.3f, the goal is 1.0", figure));
+      fail($sformatf("slice_access_rate %0.5f, the goal is 1.0", figure));
     end
 
     // DISPATCHES INTO SATURATED SLICES
@@ -2035,6 +2073,11 @@
               generator[e] = GEN_STREAM;
             end
             wait_cycles(12);
+            // Two stores fill the bank's two rows and no store waits for a row: under the loads
+            // the bank must still drain (the store buffer's assertion bounds the wait).
+            void'(push_access(engine_a, ENGINE_STORE, handles[0], 7'(4 * q + 3), 4'hF, random_word()));
+            void'(push_access(engine_b, ENGINE_STORE, handles[1], 7'(4 * q + 3), 4'hF, random_word()));
+            wait_cycles(40);
           end
           for (int k = 0; k < 8; k++) begin
             /* verilator unroll_disable */
