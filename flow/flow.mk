@@ -66,7 +66,7 @@ PLACE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl after_global_place.t
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
-.PHONY: floorplan-check slice-report top-report flow-clean
+.PHONY: floorplan-check floorplan-check-fault slice-report top-report flow-clean
 
 # SLICE
 slice-synth: $(SLICE_SYNTH_NETLIST)
@@ -285,6 +285,18 @@ floorplan-check: $(foreach level,$(FLOORPLAN_CHECK_LEVELS),$(abspath $(BUILD))/$
 	  $(call orfs,$$level,$(abspath $(BUILD))/$$level,) SLICE_VIEWS=$(SLICE_VIEWS) \
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run || exit 1; \
 	done
+
+# The check on a placed slice whose chain 2 no longer reaches scan_out[2] must fail its scan_chains
+# rule, whatever the pending list holds for the chain length.
+FLOORPLAN_FAULT = $(abspath $(BUILD))/checks_floorplan
+
+floorplan-check-fault: $(SLICE_PLACED_ODB)
+	mkdir -p $(FLOORPLAN_FAULT)
+	FAULT_INPUT=$(SLICE_PLACED_ODB) FAULT_ODB=$(FLOORPLAN_FAULT)/scan_out_cut.odb \
+	  $(OPENROAD) -exit -no_init -no_splash $(FLOW_SCRIPTS)/scan_fault.tcl > $(FLOORPLAN_FAULT)/scan_fault.log 2>&1
+	! $(ORFS_SLICE) CHECK_ODB=$(FLOORPLAN_FAULT)/scan_out_cut.odb RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_fault run > $(FLOORPLAN_FAULT)/check.log 2>&1
+	grep '^FAIL scan_chains: .*chain 2 does not reach scan_out\[2\]' $(FLOORPLAN_FAULT)/check.log
 
 flow-clean:
 	rm -rf $(SLICE_WORK) $(TOP_WORK)

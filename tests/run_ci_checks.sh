@@ -44,6 +44,7 @@ run_step slice_place make --no-print-directory slice-place
 run_step early_slice signoff_step build/ci/early_slice make --no-print-directory early-slice
 run_step early_top signoff_step build/ci/early_top make --no-print-directory early-top
 run_step floorplan_check make --no-print-directory floorplan-check
+run_step floorplan_check_fault make --no-print-directory floorplan-check-fault
 run_step reset_check_fault make --no-print-directory reset-check-fault
 run_step scan_check_fault make --no-print-directory scan-check-fault
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS, runs the sign-off command on each and then the project's own checks.
 # A sign-off run that ends OPEN (every failure on the pending list) counts as run; FAIL or ERROR
-# fails this script. An own check that fails counts as open only where signoff/pending has a row
-# of its name.
+# fails this script. An own check that fails counts as open only where every rule that failed has
+# a row in signoff/pending keyed CHECK:CORNER_OR_LEVEL:RULE (for example
+# flat_timing:slow:setup_across_slices), and where no case of it crashed or stopped early.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -34,18 +35,36 @@ signoff_level() {
   esac
 }
 
-# An own check: a make target whose failure is open only if pending lists it.
+# The pending key of a failed rule line: "FAIL flat_timing slow setup across slices: ..." gives
+# flat_timing:slow:setup_across_slices.
+rule_key() {
+  sed -n 's/^FAIL \([^:]*\): .*$/\1/p' | awk '{ key = $1 ":" $2 ":" $3; for (i = 4; i <= NF; i++) key = key "_" $i; print key }'
+}
+
+# An own check: a make target whose failure is open only if pending lists each failed rule.
 own_check() {
   local name=$1
   shift
   local log=build/signoff_logs/$name.log
   if "$@" >"$log" 2>&1; then
     record "$name" PASS
-  elif pending_row "$name"; then
-    record "$name" "FAIL (listed in signoff/pending)"
-  else
-    record "$name" "FAIL (not listed)"
+    return
+  fi
+  local keys unlisted=()
+  keys=$(rule_key <"$log")
+  if [[ -z $keys ]] || grep -q -E '^[a-z_0-9 ]+: FAIL \((exit|no PASS)' "$log"; then
+    record "$name" "FAIL (a case did not finish; see $log)"
     failed=1
+    return
+  fi
+  for key in $keys; do
+    pending_row "$key" || unlisted+=("$key")
+  done
+  if ((${#unlisted[@]})); then
+    record "$name" "FAIL (not listed: ${unlisted[*]})"
+    failed=1
+  else
+    record "$name" "FAIL (every failed rule listed in signoff/pending)"
   fi
 }
 

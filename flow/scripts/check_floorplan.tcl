@@ -310,6 +310,7 @@ foreach {domain count} $::env(SCAN_DOMAINS) {
   incr planned $count
 }
 set problems {}
+set overlong {}
 set lengths {}
 for {set chain $::env(SCAN_FIRST_CHAIN)} {$chain < $::env(SCAN_FIRST_CHAIN) + $planned} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -337,7 +338,7 @@ for {set chain $::env(SCAN_FIRST_CHAIN)} {$chain < $::env(SCAN_FIRST_CHAIN) + $p
     lappend problems "chain $chain does not reach scan_out\[$chain\]"
   }
   if {$length > $::env(SCAN_CHAIN_LIMIT)} {
-    lappend problems "chain $chain holds $length flops"
+    lappend overlong "chain $chain holds $length flops"
   }
   if {$last ne "" && [string match $::env(SCAN_SYNC_FIRST_STAGE) $last]} {
     lappend problems "chain $chain ends on $last"
@@ -353,7 +354,9 @@ if {$repeated} {
   lappend problems "$repeated scan flops on more than one chain"
 }
 verdict scan_chains [expr {![llength $problems]}] \
-  "$planned chains of $lengths flops (limit $::env(SCAN_CHAIN_LIMIT)); [join $problems {; }]"
+  "$planned chains traced; [join $problems {; }]"
+verdict scan_chain_length [expr {![llength $overlong]}] \
+  "$planned chains of $lengths flops (limit $::env(SCAN_CHAIN_LIMIT)); [join $overlong {; }]"
 
 # ROUTING LAYERS
 set top_layer [dict get {phc_slice M6 phc_top M7} $design]
