@@ -119,10 +119,13 @@ the floorplan check), or says what is still missing.
        endpoints a slice end near zero slack after A0's repair. B0's extra
        5 ps could need more than 2% of the instances.
      - medium
-     - Room near the SRAM inputs and the port registers, A0 hold repair to a
-       10 ps margin, and every routed A0 run reports the endpoints under 10 ps
-       and the nets over 120 ps against 2% of the level's instances. The B0
-       limits are locked when the change starts.
+     - Room near the SRAM inputs and the port registers, and A0 hold repair to
+       a margin of 10 ps in the slice and 20 ps at the top, with 5 ps in the
+       repair on the routed design. Every routed A0 run reports the endpoints
+       under 10 ps and the nets over 120 ps against 2% of the level's
+       instances (the B0 fit), and B0's hold cells are those for the
+       endpoints that the fit counts. The B0 limits are locked when the change
+       starts.
      - Timing with the B0 figures on the first routed A0 database of each
        level
      - slice passes (201 hold and 94 transition cells against 777, run 05);
@@ -206,14 +209,18 @@ otherwise.
        it. A stream of lookups to that bank keeps it busy, so its two rows
        never drain and every store to a new row of it retries for ever.
      - high
-     - While a bank has no free row, the slice drops ``req_ready`` for one
-       cycle in four, which leaves an empty S2 slot for the drain.
+     - A bank with no free row that has refused a store, or has had no free
+       row for 8 cycles, gets one empty S2 slot (``req_ready`` low for one
+       cycle) for the drain. A bank that drains by itself costs no slot.
      - ``+test=store_burst``, with loads to the same bank running beside the
        burst. The ``store_bank_retry`` phase of the same run: sixteen stores
        from two engines to sixteen rows of one bank, retried 0 to 6 cycles
        after each answer, alone and against two engines loading from the
-       bank. The store buffer's assertion that a full bank frees a row
-       within 12 cycles.
+       bank, and two stores that fill a bank under those loads with no store
+       waiting. The store buffer's assertion that a full bank frees a row
+       within 14 cycles. The workload's hit phase holds the slice to one
+       access a cycle with stores to random words and to one row of each
+       engine.
    * - N5
      - The top's own ``clk`` registers come to about 7,300 scan flops after
        synthesis, and the slices hold 6,152 each. Three top chains beside the

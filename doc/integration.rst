@@ -12,8 +12,7 @@ Hand-off views
 
 Each level (``phc_slice`` and ``phc_top``) is delivered in two revisions. A0
 is built to the A0 limits, and B0 is the hold and transition ECO on A0's
-routed databases. For each level and revision the Makefile builds these views
-from a clean checkout:
+routed databases. Each level and revision is handed off with these views:
 
 .. list-table::
    :header-rows: 1
@@ -36,18 +35,18 @@ from a clean checkout:
    * - SDC
      - Constraints for each mode (``func``, ``capture``, ``shift``)
 
-None of these views exists yet. They come from the flow runs and the ECO that
-are still to be made, and the project keeps no generated view in the
-repository. Until a run has given them, every timing figure of the plan is an
-estimate, and the ones that rest on the typical-only SRAM views stay estimates
-after it. The block is not signed off.
+For A0 the Makefile builds from a clean checkout the routed GDS of both
+levels, and the slice's LEF, a Liberty view at each of the slow, typical and
+fast corners, and GDS (``make slice-views``, ``make top-final``). B0 has no
+views. The project keeps no generated view in the repository. Every timing
+figure that rests on the typical-only SRAM views is an estimate. The block is
+not signed off.
 
 Pins and budgets
 ----------------
 
-The top is a rectangle of about 1.6:1, wider than tall, about 470 x 295 um
-in the plan's first cut. The LEF view will give the final outline. The pins
-are placed by interface:
+The top is a rectangle of 1.6:1, wider than tall, with a die of
+520.61 x 325.35 um. The pins are placed by interface:
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +183,8 @@ Scan
      - 1
      - Test mode, bypasses the reset synchronizers
    * - ``scan_in``, ``scan_out``
-     - 20, 20
-     - Chains 0 to 18 in ``clk``, chain 19 in ``reg_clk``
+     - 24, 24
+     - Chains 0 to 22 in ``clk``, chain 23 in ``reg_clk``
 
 Every flop is scanned. A chain never mixes clock domains and never ends on the
 first stage of a synchronizer. The top has 24 chains: chains 0 to 15 pass
@@ -200,6 +199,6 @@ and are not fixed for chip integration yet.
 Not yet delivered
 -----------------
 
-- All hand-off views of both levels and both revisions.
-- The clock insertion delay and skew, the timing, IR and DRC figures, and the
-  sign-off results. No flow run has reached routing.
+- The B0 revision of both levels and all of its views.
+- A signed-off A0 of either level. Both levels are routed, and their last
+  sign-off runs end OPEN on the slice (run 15) and FAIL on the top (run 17).

@@ -303,7 +303,8 @@ The outcome of each operation is as follows:
        visible changes, but a fill may have been started.
    * - store
      - The line is present and the masked bytes are written. Mask 0 writes
-       nothing and still answers 0.
+       nothing, leaves a clean line clean, needs no store-buffer row and
+       answers 0.
      - The line is absent, pending or waiting to be written back, or the store
        buffer had no row for it. Nothing is written.
    * - release
@@ -361,7 +362,9 @@ owning slice, in descriptor order. A length of 0 issues none. A prefetch has no
 response. It starts a fill for an absent line and is dropped (and counted) when
 the line is present or pending, when the slice has no free miss entry or
 victim-buffer room, or when the line is still being written back. Descriptors
-accepted while ``CONTROL.prefetch_enable`` is 0 are counted and dropped.
+accepted while ``CONTROL.prefetch_enable`` is 0 are counted and dropped. The
+scheduler gives a packet to an engine only after its descriptor has been
+accepted.
 
 Packet-buffer channels
 ----------------------
@@ -436,8 +439,9 @@ the previous acknowledge fell waits inside the cache until the core side has
 dropped its own acknowledge, which is within that bound. After a core reset
 the core side starts no access for 31 ``clk`` cycles, so that it has seen
 any acknowledge still on its way to the pin, and a request open across the
-reset or raised just after it is acknowledged up to 5 ``reg_clk`` cycles
-later than that bound. A core reset takes ``reg_ack`` low at the latest at
+reset or raised just after it has ``reg_ack`` high by the eleventh rising edge
+of ``reg_clk`` after the later of the edge that first samples ``reg_req`` high
+and the rise of ``rst_n``. A core reset takes ``reg_ack`` low at the latest at
 the fourth rising edge of ``reg_clk`` after edge 2 of the core domain (see
 Resets); before that, an acknowledge already on its way may still reach the
 pin. ``reg_ack`` is high
@@ -515,7 +519,8 @@ packet buffer's channel ends are reset by it together with the cache, so no
 transfer on those interfaces is in flight across it. ``reg_rst_n`` resets the
 register-port master and the ``reg_clk`` side of the cache only. Each is
 synchronized in its own domain by two flops, for assertion and release alike.
-``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles, so that the
+``rst_n`` must be held low for at least one ``clk`` period. ``reg_rst_n`` must
+be held low for at least 4 ``reg_clk`` cycles, so that the
 core side has seen the request fall and dropped its acknowledge before the
 ``reg_clk`` side leaves reset.
 
@@ -723,17 +728,24 @@ Slice port timing in ``func`` mode, at the slice pins:
        ``ev_writeback``, ``ev_prefetch_drop``
      - 6 x 1
      - out
-     - One-cycle event pulses for the counters, at most one of each a cycle
+     - One-cycle event pulses for the counters, at most one of each a cycle.
+       ``ev_hit``, ``ev_miss`` and ``ev_store_retry`` pulse with the
+       response, ``ev_prefetch_drop`` three cycles after the prefetch's S1,
+       ``ev_fill`` in the cycle after the install's S2, and ``ev_writeback``
+       in the cycle after the line's beat 1 is taken.
 
 Slice protocol:
 
 - The slice never holds or drops an accepted operation. A load, store or
   release has its response exactly 3 cycles after its ``req_valid`` (S1 in
   cycle n, ``rsp_valid`` in cycle n+3). Prefetches and installs have none.
-- ``req_ready`` is low in reset and for one cycle ahead of each install, which
-  takes the S1 slot that the top leaves empty. While a bank of the store
-  buffer has no free row, ``req_ready`` is also low for one cycle in four, so
-  that the empty S2 slot lets that bank drain under a stream of lookups.
+- ``req_ready`` is low in reset and for one cycle ahead of each install, the
+  cycle after the line's last fill beat. The install takes the S1 slot that the
+  top leaves empty. ``req_ready`` is also low for one cycle when a bank of
+  the store buffer has no free row and has refused a store or has had no free
+  row for 8 cycles, and then not again for 3 cycles. The S2 slot left empty
+  lets that bank drain under a stream of lookups, so a full bank frees a row
+  within 14 cycles.
 - A release line operation answers 2 when the line is absent, was clean and is
   now invalid, was dirty and went to the victim buffer, or was pending (its
   fill is then dropped). It answers 1 when the line is dirty and the victim
@@ -748,11 +760,17 @@ Slice protocol:
 - Fill beats come beat 0 then beat 1 for one entry, with no other beat for the
   slice between them, and fills come back in the order of the slice's miss
   requests.
+- The top sends an entry's first fill beat at least 3 cycles after its miss
+  handshake, and pulses ``wb_done`` at least 2 cycles after the line's beat 1
+  was taken.
 - ``wb_valid`` stays high with the beat stable until ``wb_ready``. A line goes
   beat 0 then beat 1, and lines go one at a time.
 - ``wb_done`` pulses once for each line, in the order in which the slice sent
   them. The slice tracks each line from the victim buffer until its
   ``wb_done``.
+- A victim-buffer slot is free from the cycle after the line's beat 1 is
+  taken, and the line stops blocking misses and prefetches of it from the
+  cycle after its ``wb_done``.
 
 Where requests meet
 -------------------
@@ -791,8 +809,9 @@ the fill read it.
    * - Store buffer full
      - A store whose row is not buffered and whose bank has no free row (two a
        bank) answers 1, writes nothing and pulses ``ev_store_retry``. Loads
-       are not affected. While a bank is full, the slice leaves one S2 slot in
-       four empty, so the bank drains even under a stream of lookups to it.
+       are not affected. A full bank that has refused a store, or has had no
+       free row for 8 cycles, gets an empty S2 slot, so it drains within 14
+       cycles even under a stream of lookups to it.
    * - Store, then release of the handle
      - The writeback of the line holds the store, also when the release line
        operation directly follows the store or another engine holds the
@@ -879,7 +898,11 @@ the fill read it.
        rises again. A master that had already seen ``reg_ack`` keeps the data
        it took, since ``reg_rdata`` changes only while ``reg_ack`` is low. A
        write served twice leaves the written value. A write that was
-       acknowledged and dropped before the reset is lost with the reset.
+       acknowledged and dropped before the reset is lost with the reset. A
+       request that the master drops after the reset, having taken an
+       acknowledge from before it, may still be served once more: a read then
+       reloads ``reg_rdata`` while ``reg_ack`` is low, and a write takes
+       effect.
    * - Core reset while lines are being written back
      - A line whose last beat was accepted on ``pb_wr`` is committed. A line
        with only beat 0 sent is discarded by the packet buffer, which then

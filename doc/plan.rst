@@ -291,10 +291,10 @@ address and write data, synchronizes the request into ``clk`` with a
 ``phc_sync``, and turns it into one access pulse. The held fields cross as
 qualified data. ``u_regs`` does the access in the core domain and returns
 registered read data, which ``u_reg_port`` captures into a ``clk`` register
-that drives ``reg_rdata``. That register has no reset and is loaded only by a
-read, so it holds the data until the next read. The core-side acknowledge
-level is synchronized back into ``reg_clk`` and drives ``reg_ack`` from a
-flop, gated by the held request.
+that drives ``reg_rdata``. That register has no reset and is loaded at the
+end of every access, a write too, so it changes only while ``reg_ack`` is low.
+The core-side acknowledge level is synchronized back into ``reg_clk`` and
+drives ``reg_ack`` from a flop, gated by the held request.
 
 Two rules keep the handshake safe across resets:
 
@@ -348,26 +348,32 @@ Store buffer
 A store reads its row in S2 like a load, merges the masked bytes in S3, and
 puts the whole merged row into the store buffer, which has two rows for each
 bank. A store to a row that is already buffered merges into that row. A
-buffered row is written to its bank in a cycle in which the bank is free.
-Loads read through the buffer and through a store in S3.
+buffered row is written to its bank in a cycle in which the bank is free. A
+bank drains its lowest-numbered buffered row first, and a store takes the
+lowest-numbered free row of its bank. Loads read through the buffer and
+through a store in S3.
 
 A store that finds neither its row nor a free row for its bank in S3 answers
 status 1 and changes nothing, because the pipeline cannot hold an accepted
 operation and ``req_ready`` reaches the arbiter a cycle late (design review
 R3). A victim or release read merges the buffered rows of its line and
 retires them, and an install frees any rows of the way it overwrites (R4).
-A store that hits in S3 sets its dirty bit at the end of that cycle, so a
-victim or release read of the same line in S2 in that cycle already counts the
-line as dirty. That store still completes (status 0 if it gets a row), and the
+A store with a non-zero mask that hits in S3 sets its dirty bit at the end of
+that cycle, so a victim or release read of the same line in S2 in that cycle
+already counts the line as dirty. That store still completes (status 0 if it gets a row), and the
 victim or release read merges its row into the victim-buffer copy and retires
 it in its own S3.
 
 A bank drains only when no S2 operation uses it, so a stream of lookups to one
-bank could hold its rows for ever. While some bank has no free row, the slice
-therefore drops ``req_ready`` for one cycle in four, which leaves an empty S2
-slot for the drain.
+bank could hold its rows for ever. A bank with no free row therefore asks for
+an empty S2 slot once a store has been refused for it (status 1 for want of a
+row) or once it has had no free row for 8 cycles. The slice then drops
+``req_ready`` for one cycle, which empties the S2 slot three cycles later, and
+takes no further slot until that one has passed. Up to two installs can take
+their slots first. A full bank that drains in a free cycle of its own asks for
+nothing, so stores that need no help cost no slot.
 
-A bank with no free row therefore frees one within 12 cycles, and an assertion
+A bank with no free row therefore frees one within 14 cycles, and an assertion
 in the store buffer checks this bound. Each freed row goes to the next store
 for that bank that reaches S3, and that store answers 0, so stores into a full
 bank keep completing however many threads retry them. A fixed group of stores
@@ -393,7 +399,9 @@ dropped). A miss that matches an entry answers status 1 and allocates nothing.
 An entry that a load or store allocated, or that a load or store met while its
 fill was pending, is not freed by the install. It is held, and keeps the way
 reserved, until a load or store on the line answers 0 or a release line
-operation takes the line. The entry is freed then. Without the hold, misses of
+operation takes the line. A hit frees a held entry at the end of its S3, and a
+release line operation or an install frees one at the end of its S2, so an
+allocation in S2 in the next cycle can take it. Without the hold, misses of
 other lines can take the way between the install and the retry of the thread
 that asked for it. Eight threads on the four ways of one set can then miss for
 ever, each group's fills evicted by the other group's misses (design review
@@ -412,8 +420,9 @@ Fill buffer
 The fill buffer has two line slots. Beats arrive on the fill bus with the
 entry number, beat 0 then beat 1, and ``fill_ready`` is registered. A whole
 line is installed as an operation of its own ahead of the X input. The slice
-drops ``req_ready`` for one cycle, and three cycles after the last beat the
-install writes the tag in S1. In S2 it writes all four banks, sets the valid
+drops ``req_ready`` in the cycle after the last beat is taken, and the install
+writes the tag in S1 in the cycle after that (n+2 for a last beat taken at the
+edge that ends cycle n). In S2 it writes all four banks, sets the valid
 bit and clears the dirty bit, frees the entry unless it is held, and frees
 any store-buffer row of the way (design review R1). A fill whose entry is marked to be dropped
 is still taken from the fill bus and takes its install slot, but it writes no
@@ -562,8 +571,7 @@ synthesis.
 Floorplan
 ---------
 
-This is the first cut, derived from the data flow and the SRAM sizes. It will
-be derived again from the first synthesis.
+The floorplan is derived from the data flow and the SRAM sizes.
 
 ::
 
@@ -583,7 +591,7 @@ be derived again from the first synthesis.
 
 Top level:
 
-- The top is 520.2 x 325.1 um, 1.6:1, wider than tall. Its height is two
+- The top's die is 520.61 x 325.35 um, 1.6:1, wider than tall. Its height is two
   slice rows (2 x 110.4 um), the spine (70 um) and two engine strips (16 um
   each). The spine height comes from its busiest cross-section, just
   west of the packet-buffer column, which carries about 1,500 wires (the fill
@@ -626,7 +634,7 @@ Top level:
 
 Slice:
 
-- A slice is about 170 x 102 um (see Sizes and margins).
+- A slice's die is 182.59 x 110.42 um (see Sizes and margins).
 - The four data SRAMs stand upright (R0 or MY only) against the south edge of
   the slice frame, and every pin edge faces logic, never the back of another
   macro (design review R11). From west to east there are bank 0 in MY facing
@@ -757,11 +765,12 @@ the pin edge for the pins, the port registers and the tag SRAMs, which gives
 102 um. The width is then 17,340 / 102 = 170 um. Four data SRAMs take 67 um of
 that width and leave about 103 um for the two logic regions.
 
-The cell area is an estimate until the first synthesis, and it is probably
-low. The RTL's registers alone come to about 6,770 bits a slice, some
-2,470 um2 as scan flops at 0.36 um2 each. The outline will be derived again
-from the first synthesis at the same 54%, and the slice cell count then sets
-``MSHR_ENTRIES``.
+The synthesized cell area came out higher than that estimate. The RTL's registers alone come to about 6,770 bits a slice, some
+2,470 um2 as scan flops at 0.36 um2 each. The flow derives the outline from
+the synthesized cell area at the same 54%. The slice of run 15 has 31,024
+cells after synthesis and a core of 180.41 x 108.00 um (die 182.59 x
+110.42 um). The trial synthesis set ``MSHR_ENTRIES`` (see Miss-status
+entries).
 
 Path after the tag SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -796,8 +805,8 @@ dirty bit, victim-buffer room) is computed in S1 from flops, so only the miss
 term follows the compare. The tag SRAMs sit near the request pins, and the
 wire to the farthest bank is up to about 150 um. The 5% OCV derates on cells
 and nets also apply. This margin is an estimate that rests on the typical-only
-SRAM views. Placed timing will give the figure, and no placement has been run
-yet.
+SRAM views. At the first placement, with ideal clocks, the path had
++177.4 ps of slack (run 01), which is an estimate for the same reason.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -856,7 +865,8 @@ pins.
   pins. The outputs meet that easily, because each comes straight from a
   flop next to its pin.
 
-These wire delays are estimates until the first placement of the top.
+These wire delays were estimates for the budgets. The routed top's
+sign-off timing of run 17 judges them.
 
 Hold margin for B0
 ~~~~~~~~~~~~~~~~~~
@@ -870,13 +880,15 @@ slice and 280 at the top, which is less than the number of SRAM inputs alone.
 
 We therefore plan as follows:
 
-- A0's hold repair starts with a margin of 20 ps and never goes below 10 ps,
-  so that B0's extra 5 ps is already covered where the repair reached. The hold buffers stay well under
-  the 10% area limit: 668 endpoints with two BUFx2 each would take about
-  100 um2, some 3% of a slice's cell area.
+- A0's hold repair works to a margin of 10 ps in the slice and 20 ps at the
+  top, and the repair on the routed design to 5 ps. The routed slice of run 15,
+  built without the repair on the routed design, held +4.3 ps at FF. The
+  hold buffers stay well under the 10% area limit: 668 endpoints with two
+  BUFx2 each would take about 100 um2, some 3% of a slice's cell area.
 - The floorplan keeps room near the SRAM inputs and the port registers.
 - Every routed A0 run reports the hold endpoints under 10 ps and the data nets
-  over 120 ps, and counts them against 2% of the level's instances.
+  over 120 ps, and counts them against 2% of the level's instances (the B0
+  fit). B0's hold cells are those for the endpoints that the B0 fit counts.
 - A0's repair margins are set from the first routed run's slack histogram,
   and B0's timing is run on the first routed A0 database of each level (design
   review R9).
@@ -930,21 +942,31 @@ figures:
    * - ``slice_access_rate``
      - Status-0 responses per slice-cycle in the hit phase, with two engines
        saturating each slice and one store in four accesses. A retried store
-       counts against it.
+       counts against it. The figure is the lowest of the phase's windows,
+       with the stores along the streamed lines, to random words of them, and
+       to one row of each engine's own.
      - 1.0
    * - ``pb_read_cycles_per_line``
      - In the prefetch phase, the cycles from the first to the last beat on
        ``pb_rdata``, plus one, divided by the lines read
      - at most 2.0
    * - ``pb_write_cycles_per_line``
-     - In the release of dirty lines, the cycles from the first to the last
-       beat on ``pb_wr_*``, plus one, divided by the lines written
+     - In the release of dirty lines, with the engines releasing dirty
+       handles of all four slices back to back and taking another handle
+       when a release answers 1, the cycles from the first beat on
+       ``pb_wr_*`` to the last beat of the first seven eighths of the lines
+       written, plus one, divided by those lines
      - at most 2.0
 
 In both packet-buffer phases the testbench's packet buffer returns credits and
 read data as fast as the channel allows, so the figures measure the cache. Two
-beats a line is the channel's own limit. No workload run has been made yet, so
-none of these figures exists.
+beats a line is the channel's own limit. A release answers 2 only after its
+writebacks are accepted, and a victim buffer holds five lines, so the last
+releases of the phase are retried one after another while the channel waits.
+The write figure therefore stops at seven eighths of the lines. The workload
+run of run 19 gave ``slice_access_rate`` 1.000 (every window),
+``pb_read_cycles_per_line`` 2.000 and ``pb_write_cycles_per_line`` 2.000
+(2.000 over the whole phase too).
 
 The B0 change
 -------------

@@ -108,16 +108,18 @@ module phc_tb;
   localparam int F_DISPATCH = 16;              // release: dispatch the handle again at status 2
   localparam int F_NO_RETRY = 32;
   localparam int F_REUSE_LATER = 64;           // release: the test writes the new packet and dispatches
+  localparam int F_POOL = 128;                 // release: at status 1 the handle goes back to release_pool
 
   localparam int GEN_NONE = 0;
   localparam int GEN_STREAM = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_RELEASE_POOL = 3;      // releases handles from release_pool
 
   // Where a stream's stores go: along the stream, to a random word of a random streamed line with
   // mask 0xF, or to random words of one row (a quarter of one line) with mask 0xF.
   localparam int STORE_ALONG = 0;
   localparam int STORE_RANDOM = 1;
   localparam int STORE_ROW = 2;
-  localparam int GEN_RANDOM = 2;
 
   typedef struct {
     request_t request;
@@ -178,6 +180,7 @@ module phc_tb;
   logic [LINE_W-1:0]   stream_store_line [ENGINES];    // the line of STORE_ROW
   int                  stream_store_quarter [ENGINES]; // its quarter, so one bank row
   logic [HANDLE_W-1:0] random_handles [$];
+  logic [HANDLE_W-1:0] release_pool [$];
   bit                  reusable [logic [HANDLE_W-1:0]];
   int                  random_release_percent = 6;
   int                  redispatch_length = 0;     // descriptor length after a release, or -1 for a random one
@@ -225,6 +228,7 @@ module phc_tb;
   longint write_figure_first = -1;
   longint write_figure_last = -1;
   int     write_figure_beats = 0;
+  longint write_figure_cycles [$];               // cycle of each beat
   bit     hit_window_on = 1'b0;
   longint hit_window_cycles = 0;
   int     hit_window_hits = 0;
@@ -391,6 +395,16 @@ module phc_tb;
            outstanding[engine].size() == 0 && !presenting[engine];
   endfunction
 
+  function automatic bit all_engines_done();
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator unroll_disable */
+      if (!engine_idle(e)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit engines_idle();
     for (int e = 0; e < ENGINES; e++) begin
       /* verilator unroll_disable */
@@ -487,6 +501,24 @@ module phc_tb;
     next_id++;
     access.id = next_id;
     access.flags = 0;
+    access.first_cycle = -1;
+    access.due_cycle = 0;
+    access.accept_cycle = -1;
+    access.retries = 0;
+    return access;
+  endfunction
+
+  function automatic access_t pool_release(logic [HANDLE_W-1:0] handle);
+    access_t access;
+    access.request.op = ENGINE_RELEASE;
+    access.request.thread = '0;
+    access.request.handle = handle;
+    access.request.word = '0;
+    access.request.mask = '0;
+    access.request.data = '0;
+    next_id++;
+    access.id = next_id;
+    access.flags = F_POOL;
     access.first_cycle = -1;
     access.due_cycle = 0;
     access.accept_cycle = -1;
@@ -674,6 +706,9 @@ module phc_tb;
                        engine, access.request.handle));
         finish_access(engine, access, ST_MISS);
         lock_owner.delete(access.request.handle);
+      end else if (access.flags & F_POOL) begin
+        release_pool.push_back(access.request.handle);
+        finish_access(engine, access, ST_MISS);
       end else if (access.flags & F_NO_RETRY) begin
         finish_access(engine, access, ST_MISS);
       end else begin
@@ -721,6 +756,10 @@ module phc_tb;
       end
       if (!found && generator[engine] == GEN_STREAM && stream_lines[engine].size() > 0) begin
         access = stream_access(engine);
+        found = 1'b1;
+      end
+      if (!found && generator[engine] == GEN_RELEASE_POOL && release_pool.size() > 0 && outstanding[engine].size() == 0) begin
+        access = pool_release(release_pool.pop_front());
         found = 1'b1;
       end
       if (!found && generator[engine] == GEN_RANDOM && random_handles.size() > 0 && pending[engine].size() == 0 &&
@@ -807,6 +846,7 @@ module phc_tb;
       end
       write_figure_last = cycle;
       write_figure_beats++;
+      write_figure_cycles.push_back(cycle);
     end
     if (write_credits_held == 0) begin
       fail($sformatf("pb_wr beat of line %06h with no write credit", pb_wr_addr));

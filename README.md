@@ -83,7 +83,7 @@ measured flat across both levels, are run 17's, whose top is built on the run 15
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 10 |
 | bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim (24 of 24) pass (runs 10 and 15); top sign-off: bench, coverage (lines 97.7%, branches 97.4%), mutants and gatesim (25 of 25, the final netlist's runs among them) pass (run 17) | 15, 17 |
 | scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (runs 10 and 15) and through all 24 chains of the routed top (run 17; 23 of 24 in run 11, whose chain 16 held a register without a clock) | 15, 17 |
-| B0: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 15, 17 |
+| B0 fit forecast: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 15, 17 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -163,6 +163,8 @@ What is open:
   slow corner (39 typical and fast); run 11 read 664.0 ps, 137.3 ps and 49;
 - `levels` at the top stays open while the slice's run is not PASS (run 15 ends OPEN on
   `electrical`);
+- the B0 revision of both levels is not started: its ECO scripts, its sign-off configuration
+  with the `[frozen]` table and its targets, and its views;
 - the slice's `electrical`: 7 loads of one 37-load net read 152.0 ps at FF against 150 ps in
   every mode, behind `place7245`, a BUFx10 that the flavor ECO had already made SLVT, whose edge
   at FF is the sharpest of the three flavors (run 15). A larger buffer needs a new place and new
