@@ -10,8 +10,10 @@ source [file join [file dirname [info script]] after_global_place.tcl]
 # between it and the pin (wire*, place*; 721 of the 1,574 ports so buffered in the run 18
 # trial). Each buffer moves to the core's edge beside its pin, so that the long wire lies between
 # the logic and the buffer, inside the block, where the repair after placement buffers it.
-# Detailed placement then legalizes them. They are kept from the later repairs (dont-touch), so
-# that none takes a port's buffer out or puts another between it and the pin.
+# Detailed placement then legalizes them. The net from the buffer to its pin is kept from the
+# later repairs (dont-touch), so that none takes a port's buffer out or puts another between it
+# and the pin. The buffer itself stays free: a dont-touch load stops repair_design with RSZ-3006
+# where it must buffer the net that feeds an output port's buffer.
 proc phc_port_buffers_to_pins {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -39,13 +41,13 @@ proc phc_port_buffers_to_pins {} {
     lassign [$inst getLocation] x0 y0
     set distance [expr {max($distance, abs($x - $x0) + abs($y - $y0))}]
     $inst setLocation $x $y
-    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
     incr moved
   }
   if {!$moved} {
     error "top_after_global_place.tcl: no port buffer found"
   }
-  puts "top_after_global_place.tcl: $moved port buffers moved beside their pins and kept from\
-    the repairs, the farthest moved by [format %.1f [expr {$distance / 1000.0}]] um"
+  puts "top_after_global_place.tcl: $moved port buffers moved beside their pins, their port nets\
+    kept from the repairs, the farthest moved by [format %.1f [expr {$distance / 1000.0}]] um"
 }
 phc_port_buffers_to_pins
