@@ -188,7 +188,8 @@ Scan
 
 Every flop is scanned. A chain never mixes clock domains and never ends on the
 first stage of a synchronizer. The top has 24 chains: chains 0 to 15 pass
-through the slice chains (1,642 flops each, over the plan's about 1,600),
+through the slice chains (1,647 flops each in run 19, over the plan's about
+1,600),
 chains 16 to 22 hold the top's ``clk`` flops and chain 23 its ``reg_clk``
 flops. Shift runs at 100 MHz, and every scan port
 has 40% of the 10 ns period outside the block. The test pins stand on the
@@ -201,4 +202,5 @@ Not yet delivered
 
 - The B0 revision of both levels and all of its views.
 - A signed-off A0 of either level. Both levels are routed, and their last
-  sign-off runs end OPEN on the slice (run 15) and FAIL on the top (run 17).
+  sign-off runs end OPEN on the slice (run 19) and FAIL on the top (run 17,
+  on the previous RTL).

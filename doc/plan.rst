@@ -634,7 +634,7 @@ Top level:
 
 Slice:
 
-- A slice's die is 182.59 x 110.42 um (see Sizes and margins).
+- A slice's die is 182.92 x 110.62 um in run 19 (see Sizes and margins).
 - The four data SRAMs stand upright (R0 or MY only) against the south edge of
   the slice frame, and every pin edge faces logic, never the back of another
   macro (design review R11). From west to east there are bank 0 in MY facing
@@ -716,8 +716,8 @@ Targets at every corner:
 ``reg_clk`` enters on the west edge and clocks only the small ``reg_clk`` side
 of the register port.
 
-The routed slice's registers arrive 264.9 ps after its pin on average at SS
-(run 15, with the extracted parasitics read back; 272.8 ps in run 10, and the
+The routed slice's registers arrive 267.5 ps after its pin on average at SS
+(run 19, with the extracted parasitics read back; 264.9 ps in run 15, and the
 187.6 ps of run 05 had been read without them). At the top the trunk reaches
 the hub after about 245 ps at SS, and the tree from the hub to the top's
 registers takes about 350 ps more (placement estimates, run 16). The engine
@@ -765,11 +765,11 @@ the pin edge for the pins, the port registers and the tag SRAMs, which gives
 102 um. The width is then 17,340 / 102 = 170 um. Four data SRAMs take 67 um of
 that width and leave about 103 um for the two logic regions.
 
-The synthesized cell area came out higher than that estimate. The RTL's registers alone come to about 6,770 bits a slice, some
-2,470 um2 as scan flops at 0.36 um2 each. The flow derives the outline from
-the synthesized cell area at the same 54%. The slice of run 15 has 31,024
-cells after synthesis and a core of 180.41 x 108.00 um (die 182.59 x
-110.42 um). The trial synthesis set ``MSHR_ENTRIES`` (see Miss-status
+The synthesized cell area came out higher than that estimate. The RTL's
+registers alone come to about 6,770 bits a slice, some 2,470 um2 as scan flops
+at 0.36 um2 each. The flow derives the outline from the synthesized cell area
+at the same 54%. The slice of run 19 has 31,530 cells after synthesis and a
+core of 180.74 x 108.27 um (die 182.92 x 110.62 um). The trial synthesis set ``MSHR_ENTRIES`` (see Miss-status
 entries).
 
 Path after the tag SRAM
@@ -881,8 +881,8 @@ slice and 280 at the top, which is less than the number of SRAM inputs alone.
 We therefore plan as follows:
 
 - A0's hold repair works to a margin of 10 ps in the slice and 20 ps at the
-  top, and the repair on the routed design to 5 ps. The routed slice of run 15,
-  built without the repair on the routed design, held +4.3 ps at FF. The
+  top, and the repair on the routed design to 5 ps. The routed slice of run 19
+  holds +4.1 ps at FF. The
   hold buffers stay well under the 10% area limit: 668 endpoints with two
   BUFx2 each would take about 100 um2, some 3% of a slice's cell area.
 - The floorplan keeps room near the SRAM inputs and the port registers.

@@ -299,3 +299,15 @@ command's own figures of the latest slice run are in ``signoff.csv``.
      - slice: 29,960, 7,065, 6,326, 797, 176, 81, 57, 56, 56 (first start)
      - not recorded
      - not recorded
+
+   * - `19 <run19_store_buffer_stall.rst>`_
+     - phc_slice rebuilt from synthesis on the store-buffer stall; phc_top tried to global routing on the slice's tree views
+     - eafc600
+     - slice: bench, detailed routing (0 violations), repair in the routing session, flavor ECO, GDS, views; sign-off OPEN, 26 checks passed, electrical open; top: placement (port nets dont-touch), tree, first global route
+     - slice: +10.8 ps at SS (sign-off); top: -28.5 ps after the tree as the repair reports it
+     - 0 (slice)
+     - slice: +4.1 ps at FF (sign-off); top: +19.8 ps after the tree
+     - slice 0; top 0 at the first whole route
+     - slice: 29,494, 7,223, 6,195, 735, 134, 44, 32, 29, then 0; after the repair 2,014 to 0 in 7 iterations
+     - slice: 38,211 placed cells (sign-off)
+     - slice: 5,416.5 um2 (sign-off)

@@ -1,21 +1,21 @@
 name,figure,value
 phc_slice,bench_pb_read_cycles_per_line,2
-phc_slice,bench_pb_read_cycles_per_line_stalled,3.352
+phc_slice,bench_pb_read_cycles_per_line_stalled,3.047
 phc_slice,bench_pb_write_cycles_per_line,2
 phc_slice,bench_pb_write_cycles_per_line_stalled,2
 phc_slice,bench_slice_access_rate,1
-phc_slice,cell_area_um2,5492.84
-phc_slice,core_area_um2,19545.1
-phc_slice,die_area_um2,20186.9
+phc_slice,cell_area_um2,5416.5
+phc_slice,core_area_um2,19568.5
+phc_slice,die_area_um2,20234.2
 phc_slice,excepted_endpoints,0
 phc_slice,exceptions,1
-phc_slice,hold_slack_ns,0.004306
+phc_slice,hold_slack_ns,0.004095
 phc_slice,period_ns,1.176
-phc_slice,power_mw,44.2618
-phc_slice,setup_slack_ns,0.023451
-phc_slice,synth_cells,31024
-phc_slice,timed_endpoints,42612
-phc_slice,wire_length_um,321116
+phc_slice,power_mw,44.7841
+phc_slice,setup_slack_ns,0.010806
+phc_slice,synth_cells,31522
+phc_slice,timed_endpoints,42732
+phc_slice,wire_length_um,314744
 phc_top,bench_pb_read_cycles_per_line,2
 phc_top,bench_pb_read_cycles_per_line_stalled,3.352
 phc_top,bench_pb_write_cycles_per_line,2

@@ -13,39 +13,39 @@ port. The design holds 34 SRAMs.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the hand-off notes for chip integration are in
-[doc/integration.rst](doc/integration.rst). The routed slice above is run 15's. The placed top
-level of run 11 is in [runs/pictures/phc_top_placed.png](runs/pictures/phc_top_placed.png), and
-the routed one, run 17's on the run 15 slice, is below.
+[doc/integration.rst](doc/integration.rst). The routed slice above is run 19's, on the RTL at
+HEAD. The placed top level of run 11 is in
+[runs/pictures/phc_top_placed.png](runs/pictures/phc_top_placed.png), and the routed one, run
+17's on the run 15 slice and the previous RTL, is below.
 
 ## Status
 
-Both levels have been routed to a GDS and judged by a whole run of the sign-off command. The
-slice was rebuilt from a clean checkout in run 15 on the RTL of commit 679e59d and the flow of
-commit 8be1a09 (its final stage that of 210c66d), with its clock leaves routed at double spacing
-and a flavor ECO on the routed database that swaps in place, without new wires, the drivers of
-slow data pins and the cells of paths short of setup. Sign-off ends OPEN on it, with 26 checks
-passed (setup +23.5 ps at SS, hold +4.3 ps at FF, clock-pin slew 39.2 ps at TT against 60 ps,
-against run 10's 73.8 ps) and only `electrical` is open: 7 loads of one 37-load net read 152.0
-ps at FF against 150 ps, behind a BUFx10 that is already SLVT. The top was last
-built in run 17, on the routed run 15 slice, at the flow of commit 5dc81c9, and judged by a whole
-sign-off run at commit 21e0896: SIGNOFF FAIL with 14 checks passed. Its figures: setup -12.9 ps at
-SS at one endpoint (a slice output across the spine; -69.3 ps on 24 in run 11), hold +10.8 ps at
-FF, static IR drop 1.36% against 1.5%, drc clean, and `structure`, `equiv`, `crossings`, `rtl`,
-`constrained`, `gatesim`, `power` and `ir` pass now that no clock gate is cloned (they failed in
-run 11 on the clone with an open clock pin). Open at the top: `slack` (that endpoint),
-`clocks` (port-register skew 87.7 ps at SS against 58.8 ps at 10 of 2,100 port registers; one
-clock pin at 84.9 ps at TT against 60 ps), `electrical` (27 pins over 150 ps at SS, worst output
-ports whose drivers stand 89 to 123 um from their pins), `routing` and `lvs` (5 violations that
-detailed routing left at two slices' west edges, one a short to VSS), `sdc` (the reset pins had no
--max input delay in func) and `levels` (the slice is OPEN). The flow at HEAD differs from run 17's
-in steps that no finished build has run yet: the repair on the routed design in the slice's
-detailed-routing session, the slice's delay-buffer trim, a whole global route after the slice's
-last repairs, the buffer at the top's clock port, the slices' rings closed to the top's routing,
-the west edge's pins moved to face the spine, the port buffers moved beside their pins and the
-reset pins' -max input delay. Run 18 rebuilds the slice with them from its placement: its
-first detailed routing reached 56 violations after nine iterations and was killed for memory in
-the stubborn-tile iteration (42.6 GB), and the second, on 10 threads, was running when these
-figures were written; the top's changes were tried up to global routing only (no overflow).
+The RTL changed after the top's last layout: the slice's store-buffer stall is now taken only for
+a bank that has refused a store or has had no free row for 8 cycles (commit eafc600, run 19),
+because the old rule lost about one access slot in a hundred with stores to random words. Run 19
+rebuilt the slice from synthesis on that RTL, at the flow of commit eafc600, and judged it at
+commit 87d9d43: SIGNOFF OPEN with 26 checks passed (setup +10.8 ps at SS, hold +4.1 ps at FF,
+clock-pin slew 33.4 ps at TT against 60 ps, static IR drop 0.82%) and only `electrical` open: 13
+data pins over 150 ps at SS, worst 177.0 ps, 8 at TT and 4 at FF. That is the third attempt at
+the slice's slew to miss (the repair inside the routing session); run 15's 7 pins at 152.0 ps at
+FF, on the previous RTL, stay the best figure.
+
+The top has not been rebuilt on the new slice, so the top of record is run 17's, on the run 15
+slice and the previous RTL, at the flow of commit 5dc81c9, judged at commit 21e0896: SIGNOFF FAIL
+with 14 checks passed. Setup -12.9 ps at SS at one endpoint (a slice output across the spine),
+hold +10.8 ps at FF, static IR drop 1.36% against 1.5%, drc clean, and `structure`, `equiv`,
+`crossings`, `rtl`, `constrained`, `gatesim`, `power` and `ir` pass. Open at the top: `slack`,
+`clocks` (port-register skew 87.7 ps at SS against 58.8 ps; one clock pin at 84.9 ps at TT
+against 60 ps), `electrical` (27 pins over 150 ps at SS, worst output ports whose drivers stand
+89 to 123 um from their pins), `routing` and `lvs` (5 violations in two slices' rings, one a
+short to VSS), `sdc` (the reset pins had no -max input delay in func) and `levels`. The flow at
+HEAD has fixes for several of these that no finished top build has run: the slices' rings
+closed to the top's routing, the west edge's pins facing the spine, the port buffers beside their
+pins (whose placement needed commit 87d9d43), the reset pins' -max input delay and the buffer at
+the clock port. In run 19 a trial of the top on the new slice's clock-tree views placed every
+cell of a port's net within 29.4 um of its pin and reached its first global route with no
+overflow. The top's routing took 5 h 12 min in run 17 and cannot run beside the slice's on this
+machine.
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
@@ -53,52 +53,56 @@ figure through an SRAM rests on its typical-only view, so it is an estimate.
 ![Routed top: the four slices with the spine between them, the engine strips along the north and south edges, the packet-buffer column and its two staging SRAMs at the east end](runs/pictures/phc_top_routed.png)
 
 **RTL freeze.** The RTL is frozen at commit 9f351e4. A later RTL change needs a reason from a
-report, a review or a failing test. One change has been made since, for the top's failing
-gate-level runs: the slice's assertions wait for the first reset (commit 679e59d, run 07).
+report, a review or a failing test. Two changes have been made since: the slice's assertions
+wait for the first reset, for the top's failing gate-level runs (commit 679e59d, run 07), and
+the store-buffer stall, for the workload's hit phase with stores to random words and to one row
+of each engine, which failed at 0.976 status-0 responses per slice-cycle against 1.0 (commit
+eafc600, run 19).
 
 | level | die | core | utilization (cells, SRAMs, slices and taps over the core) |
 |---|---|---|---|
-| `phc_slice` | 182.59 x 110.42 um | 180.41 x 108.00 um | 54.0% at the floorplan, 58.5% routed (run 15) |
+| `phc_slice` | 182.92 x 110.62 um | 180.74 x 108.27 um | 54.1% at the floorplan, 58.0% routed (run 19) |
 | `phc_top` | 520.61 x 325.35 um | 518.45 x 323.19 um (1.60:1) | 53% at the floorplan and placed (run 11), 55.0% routed (run 17) |
 
-The slice's figures below are run 15's unless another run is named. The top's, and every figure
-measured flat across both levels, are run 17's, whose top is built on the run 15 slice.
+The slice's figures below are run 19's (the RTL at HEAD) unless another run is named. The top's,
+and every figure measured flat across both levels, are run 17's, whose top is built on the run
+15 slice and the previous RTL.
 
 | target (statement of work, architecture plan) | measured | run |
 |---|---|---|
-| 850 MHz (1.176 ns) at SS, setup | slice: +23.5 ps in func at SS (sign-off, extracted, run 15); top: -12.9 ps in func at SS at 1 of 17,200 endpoints (sign-off; -69.3 ps on 24 in run 11); flat across both levels: -6.2 ps at one endpoint (-61.4 ps in run 11): not met | 15, 17 |
-| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.3 ps at FF (sign-off, run 15); top: met in every mode, +10.8 ps at FF (sign-off; -7.3 ps in run 11); flat across both levels: +18.3 ps slow, +4.3 ps fast | 15, 17 |
-| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 264.9 ps at SS from the slice pin (the run 15 routed views with their parasitics), its port registers' 304.0 ps (sign-off, run 15); flat across both levels on the sign-off SPEF: insertion up to 639.3 ps slow, 518.0 ps typical, 447.8 ps fast; port-register skew 151.7 ps slow, 133.2 ps typical, 122.2 ps fast (664.0 ps and 137.3 ps slow in run 11): not met | 15, 17 |
-| port registers within 50 ps of their mean across levels | slice sign-off: 40.7 ps at SS against 58.8 ps (run 15); top sign-off: 87.7 ps at SS against 58.8 ps at 10 of 2,100 port registers, 79.2 ps TT and 73.2 ps FF at 2 (passed in run 11); flat across both levels: 176 of 9,343 port registers more than 50 ps from their mean at the slow corner, 39 typical, 39 fast (49 slow in run 11): not met | 15, 17 |
-| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 7 data pins at 152.0 ps at FF, loads of one net behind an SLVT BUFx10 (run 15; run 10 passed), every port buffered; clock pins 39.2 ps at TT, none over (run 15; 73.8 ps in run 10): not met. Top: 27 pins over 150 ps at SS, worst output ports whose drivers stand far from their pins (186.7 ps); clock pins: one at 84.9 ps at TT (run 17; 79 data pins and 122 clock pins over in run 11): not met | 15, 17 |
-| hold buffers under 10% of cell area | slice 7.50% (5,651 buffers, 412.0 um2, routed, run 15); top 5.09% (5,545 buffers, 404.8 um2 of 7,959.6 um2, routed, run 17) | 15, 17 |
-| SLVT at most 25% of cells | slice 0.53% (205 of 38,960 cells, run 15); top 2.15% (1,195 of 55,577, run 17) | 15, 17 |
-| starting utilization 54% in each slice | 54.0% | 07 |
+| 850 MHz (1.176 ns) at SS, setup | slice: +10.8 ps in func at SS (sign-off, extracted, run 19; +23.5 ps in run 15); top: -12.9 ps in func at SS at 1 of 17,200 endpoints (sign-off; -69.3 ps on 24 in run 11); flat across both levels: -6.2 ps at one endpoint (-61.4 ps in run 11): not met | 19, 17 |
+| hold at SS and FF, 5 ps uncertainty | slice: met in every mode, +4.1 ps at FF (sign-off, run 19); top: met in every mode, +10.8 ps at FF (sign-off; -7.3 ps in run 11); flat across both levels: +18.3 ps slow, +4.3 ps fast | 19, 17 |
+| insertion delay at most 595 ps, skew at most 100 ps | slice registers' mean arrival 267.5 ps at SS from the slice pin (the run 19 routed views with their parasitics), its port registers' 301.5 ps (sign-off, run 19); flat across both levels on the sign-off SPEF: insertion up to 639.3 ps slow, 518.0 ps typical, 447.8 ps fast; port-register skew 151.7 ps slow, 133.2 ps typical, 122.2 ps fast (664.0 ps and 137.3 ps slow in run 11): not met | 19, 17 |
+| port registers within 50 ps of their mean across levels | slice sign-off: 18.4 ps at SS against 58.8 ps (run 19); top sign-off: 87.7 ps at SS against 58.8 ps at 10 of 2,100 port registers, 79.2 ps TT and 73.2 ps FF at 2 (passed in run 11); flat across both levels: 176 of 9,343 port registers more than 50 ps from their mean at the slow corner, 39 typical, 39 fast (49 slow in run 11): not met | 19, 17 |
+| max transition at SS: data 150 ps, clocks 120 ps (clock pins 60 ps at typical in sign-off) | slice: 13 data pins over at SS, worst 177.0 ps, 8 at TT and 4 at FF, behind small buffers on long wires (run 19; run 15: 7 pins at 152.0 ps at FF; run 10 passed), every port buffered; clock pins 33.4 ps at TT, none over (run 19): not met. Top: 27 pins over 150 ps at SS, worst output ports whose drivers stand far from their pins (186.7 ps); clock pins: one at 84.9 ps at TT (run 17; 79 data pins and 122 clock pins over in run 11): not met | 19, 17 |
+| hold buffers under 10% of cell area | slice 6.39% (4,748 buffers, 346.1 um2, routed, run 19); top 5.09% (5,545 buffers, 404.8 um2 of 7,959.6 um2, routed, run 17) | 19, 17 |
+| SLVT at most 25% of cells | slice 0.47% (180 of 38,211 cells, run 19); top 2.15% (1,195 of 55,577, run 17) | 19, 17 |
+| starting utilization 54% in each slice | 54.1% | 19 |
 | channels between slices at most 10 um | 9.49 um on the routed top | 11, 17 |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.66% (4.6 mV, run 15); top 1.36% (9.5 mV, run 17; run 06 read 7.34% before the grid was mended) | 15, 17 |
-| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 15, 17 |
-| about 24,000 cells a slice, 14,000 at the top | slice 31,024 after synthesis, 38,960 routed (run 15); top 32,241 after synthesis, 55,577 placed standard cells routed (run 17) | 15, 17 |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.82% (5.7 mV, run 19); top 1.36% (9.5 mV, run 17; run 06 read 7.34% before the grid was mended) | 19, 17 |
+| layers: slices M1 to M6, top M1 to M7 | routed slice on M2 to M6; top routed on M2 to M7 | 19, 17 |
+| about 24,000 cells a slice, 14,000 at the top | slice 31,522 after synthesis, 38,211 routed (run 19); top 32,241 after synthesis, 55,577 placed standard cells routed (run 17) | 19, 17 |
 | `MSHR_ENTRIES` 8 to 24, nearest 24,000 cells | 8 | 01, 02 |
 | hit latency at most 7 cycles | exactly 7, asserted by the bench | 00 |
-| `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000, 2.000, 2.000 | 10 |
-| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines and branches 100% of the slice), mutants and gatesim (24 of 24) pass (runs 10 and 15); top sign-off: bench, coverage (lines 97.7%, branches 97.4%), mutants and gatesim (25 of 25, the final netlist's runs among them) pass (run 17) | 15, 17 |
-| scan chains at most about 1,600 flops | slice chains 1,642 (open); scan shift simulation passes through every chain of the routed slice (runs 10 and 15) and through all 24 chains of the routed top (run 17; 23 of 24 in run 11, whose chain 16 held a register without a clock) | 15, 17 |
-| B0 fit forecast: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 122 hold and 105 transition cells against 779 at the slow corner (passes, run 15); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 15, 17 |
+| `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000 (the lowest of six hit-phase windows, stores along the lines, to random words and to one row of each engine), 2.000, 2.000 (first seven eighths of the lines; 2.000 over the whole phase) | 19 |
+| bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines 100%, branches 99.6% of the slice), mutants and gatesim (24 of 24) pass (run 19); top sign-off: bench, coverage (lines 97.7%, branches 97.4%), mutants and gatesim (25 of 25, the final netlist's runs among them) pass (run 17) | 19, 17 |
+| scan chains at most about 1,600 flops | slice chains 1,647 on the run 19 placement (1,642 before; open, the rule `scan_chain_length` of the floorplan check, while its rule `scan_chains` passes); scan shift simulation passes through every chain of the routed slice (runs 10, 15 and 19) and through all 24 chains of the routed top (run 17; 23 of 24 in run 11, whose chain 16 held a register without a clock) | 19, 17 |
+| B0 fit forecast: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 129 hold and 55 transition cells against 764 at the slow corner (passes, run 19); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 19, 17 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
   the four cases of the second review have tests, and the one that held in the RTL (R14, refills
   racing retries in one set) is fixed;
-- the whole RTL at full size, frozen;
+- the whole RTL at full size, frozen, with the two changes above;
 - the self-checking testbench and reference model, with coverage in CI;
 - the SDC of both levels for func, capture and shift; synthesis with clock gates and scan flops;
   floorplan, pins, macros, power grid, scan stitching, placement, the clock trees, routing,
   filler and GDS of both levels;
-- the slice's sign-off run (run 15): lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-  corners, parasitics, sdc, constrained, exceptions, slack (setup +23.5 ps, hold +4.3 ps) and
-  clocks (clock-pin slew 39.2 ps at TT) pass; antenna is not applicable, the kit having no
-  antenna rules;
+- the slice's sign-off run on the RTL at HEAD (run 19): lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+  drc, lvs, corners, parasitics, sdc, constrained, exceptions, slack (setup +10.8 ps, hold +4.1
+  ps) and clocks (clock-pin slew 33.4 ps at TT) pass; antenna is not applicable, the kit having
+  no antenna rules;
 - the top's sign-off run (run 17, on the run 15 slice): lock, design, bench, size, placement,
   coverage, grid, macros, parasitics, corners, mutants, exceptions, drc and goals pass; every item
   of structure, equiv, crossings, rtl, constrained, gatesim (25 of 25), power and ir (1.36%
@@ -112,16 +116,23 @@ What is closed:
   On the routed layouts of runs 10 and 11 the reset check (gate netlists of both levels),
   hold-buffer area, SLVT share, channel width and B0 fit pass on both levels, and the scan check
   passes on every chain of the slice and on 23 of the top's 24. On the run 15 slice the reset
-  check on its gate netlist, hold-buffer area, SLVT share, B0 fit and the scan check pass. On the
+  check on its gate netlist, hold-buffer area, SLVT share, B0 fit and the scan check pass, and so
+  they do on the run 19 slice (6.39% hold buffers, 0.47% SLVT, 184 B0 cells against 764). On the
   run 17 top (on the run 15 slice) the scan check passes on all 24 chains, and the reset check on
   both gate netlists, hold-buffer area (5.09%), SLVT share (2.15%) and channel width (9.49 um)
   pass, and B0 fit passes (836 cells against 1,111); the flat timing and port-register checks
   run on it and fail (listed under What is open). The floorplan
   check's rule on rail vias was seen to fail on the run 06 top and the run 05 slice, and passes on
   the run 07 slice and on the run 11 top's placement (every rule but the scan chains' length,
-  which is listed in `signoff/pending`; the longest rail run without a via 5.4 um).
+  which is listed in `signoff/pending`; the longest rail run without a via 5.4 um). Its rule
+  `scan_chains` fails on the run 19 placement with `scan_out[2]` cut, a step of CI, whatever the
+  pending list holds for the length (`scan_chain_length`).
 
 What is open:
+- the top on the RTL of commit eafc600 (the store-buffer stall): not yet rebuilt on the run 19
+  slice, so its sign-off, flat timing, port-register skew and the other own checks wait for it;
+  every top figure in this README is run 17's, on the previous RTL. Its floorplan, placement and
+  tree were started on the run 19 slice's routed views at the end of run 19 and are not judged;
 - the top's `slack`: setup -12.9 ps in func at SS at one endpoint, `u_slice2/rsp_valid` to
   `eng_rsp[136]_reg/D` across the spine (run 17); flat timing across both levels reads -6.2 ps
   on the same path;
@@ -146,11 +157,10 @@ What is open:
   global placement pulls a port's buffer towards its logic, and the scan outputs on the west
   edge stood beside slice 2, reached only along its edge. The west edge's pins now face the
   spine (commit 43e6015) and each port's buffer moves beside its pin after global placement and
-  is kept from the later repairs (commits b97bd86, e466311; 1,574 of the 1,579 ports). A first
-  form that moved only the buffers named by buffer_ports (853) routed globally with no overflow
-  on run 15's slice views, but left 7 of 11 checked outputs driven from 41 to 135 um away by
-  buffers of the placement's repair (run 18 trial); the second form's trial was stopped in
-  placement, so it has not been seen; neither is detail-routed or judged;
+  its port net is kept from the later repairs (commits b97bd86, e466311, 87d9d43; 1,574 of the
+  1,579 ports). In the run 19 trial on the new slice's clock-tree views every cell on a port's
+  net stood within 29.4 um of its pin after placement and the first global route had no
+  overflow; not yet detail-routed or judged;
 - the slice's global-routing stage: after its hold repair, run 18's incremental route stopped
   the flow on a few gcells over capacity, although a whole route of the same design ends with
   none; the routes after the timing repair and the power recovery now route the whole design
@@ -161,23 +171,23 @@ What is open:
   fast against 100 ps (the earliest and latest are both top registers, `eng_rsp[273]_reg` and
   `eng_rsp[103]_reg`), and 176 of 9,343 port registers more than 50 ps from their mean at the
   slow corner (39 typical and fast); run 11 read 664.0 ps, 137.3 ps and 49;
-- `levels` at the top stays open while the slice's run is not PASS (run 15 ends OPEN on
+- `levels` at the top stays open while the slice's run is not PASS (run 19 ends OPEN on
   `electrical`);
 - the B0 revision of both levels is not started: its ECO scripts, its sign-off configuration
   with the `[frozen]` table and its targets, and its views;
-- the slice's `electrical`: 7 loads of one 37-load net read 152.0 ps at FF against 150 ps in
-  every mode, behind `place7245`, a BUFx10 that the flavor ECO had already made SLVT, whose edge
-  at FF is the sharpest of the three flavors (run 15). A larger buffer needs a new place and new
-  wires, which the flavor ECO does not make. The repair stage on the routed database was run on
-  the run 15 slice (run 17): it put 28 buffers in 38 nets and took setup from -5.8 to +7.3 ps on
-  the flow's extraction, but its detailed routing, started in a new session, routed the whole
-  slice again (17,069 violations after its first iteration, 13,764 of them M1 spacing) and was
-  stopped. Two attempts have missed. The repair now runs inside the slice's detailed-routing
-  session (`flow/scripts/eco_route.tcl`), where a second routing takes up only the changed nets
-  and their neighbours (shown on the flow's example design, run 17); the slice has not been
-  routed with it yet;
-- the slice's detailed routing with the clock leaves at double spacing needs 19 iterations and
-  up to 38 GB (run 15); the top's detailed routing cannot run beside it on this machine;
+- the slice's `electrical`: 13 data pins over 150 ps at SS in every mode, worst 177.0 ps at
+  `u_store_buffer.data_q[2][111]_reg/D`, 8 at TT and 4 at FF (run 19); the best figure is run
+  15's, on the previous RTL, 7 pins at 152.0 ps at FF. Three attempts have missed: the flavor ECO,
+  which cannot size a cell up (run 15); the repair stage on the routed database in a session of
+  its own, whose detailed routing took up every net again (run 17); and the repair inside the
+  slice's detailed-routing session (`flow/scripts/eco_route.tcl`, run 19), which buffered 82 nets
+  against 119 slew violations on its own extraction, but whose second routing of the touched
+  nets left 23, of which the flavor ECO left 13. The repairs choose a buffer before its wire is
+  routed, and the long wires they leave are driven by small buffers;
+- the slice's detailed routing with the clock leaves at double spacing needs up to 38 GB in its
+  stubborn-tile iterations (runs 15 and 19; run 19's whole route stage took 3 h 26 min on 12
+  threads, the repair's second routing included); the top's detailed routing cannot run beside
+  it on this machine;
 - the top's detailed routing converges more slowly than run 11's (45,349, 9,942, 8,006 and 1,212
   violations after the first four iterations, against 25,715, 4,752 and 3,578 after the first
   three) and took 64 iterations (5 h 12 min on 14 threads) in run 17, the last 54 on the five
@@ -190,27 +200,32 @@ What is open:
   flow, not yet built), a trunk step of 60 um instead of 110 um loses 39 ps (each BUFx24 costs
   about 30 ps of its own; the 350 um from the southwest port to the hub cost about 240 ps), and
   on the slice the delay buffers that the tree builder puts in front of the branch that ends
-  latest come out after the SRAM taps (the slice's latest register 378.9 to 357.3 ps; now in the
-  flow, not yet built). With the slice's own 264.9 ps from its clock pin to its registers (run
-  15), a slice register's arrival sits near 600 ps before any balance; the target needs a
+  latest come out after the SRAM taps (the slice's latest register 378.9 to 357.3 ps on run 17's
+  placement; in the run 19 slice: its latest register 387.8 to 366.4 ps). With the slice's own 267.5 ps
+  from its clock pin to its registers (run 19), a slice register's arrival sits near 600 ps before any balance; the target needs a
   faster path inside the slice as well as at the top;
-- the slice's hold at FF is +4.3 ps on its own (run 15); flat timing across both levels reads
+- the slice's hold at FF is +4.1 ps on its own (run 19); flat timing across both levels reads
   +4.3 ps of hold at the fast corner and +30.3 ps at the slice pins (run 17);
 - three slice mutants survive (`tag_drop` stuck at 0, twice, and one term of the fill buffer's
   `full_next`); each changes the slice only under inputs that its protocol forbids, which the
   top never sends (evidence from traces, not a proof; run 07; the same three survive in runs 10
-  and 15);
+  and 15; run 19's slice run reads 90% of the control mutants killed);
+- one branch of the slice is not covered: the store buffer's age counter saturating at 15
+  (`phc_slice_store_buffer.sv`), which the 14-cycle drain bound keeps from being reached;
 - the repair on the routed design runs in the detailed-routing session of the levels in
   `ECO_LEVELS` (the slice by default; `flow/scripts/eco_route.tcl`), on parasitics extracted in
   sessions of their own (`flow/scripts/eco_extract.tcl`), and stops on violations or unrouted
   nets left. A detailed routing started in a new session on a routed database reads spacing
   violations that the routing session did not (4 on a clean routed copy of the flow's example
   design, 13,764 on M1 on the run 15 slice), which is why the earlier separate stage
-  (`eco.tcl`, removed) took up every net (runs 05, 06 and 17). Not yet run on either level;
+  (`eco.tcl`, removed) took up every net (runs 05, 06 and 17). In the run 19 slice its second
+  routing took up the 148 touched nets and 177 others and ended with no violation in 7
+  iterations; not yet run at the top;
 - global routing of the top sees the slices through a copy of their abstract without the M6
   obstruction, because the router closes the layer above a block's topmost obstruction and found
   no M7 over the slices (run 05); detailed routing and sign-off use the slices' own abstract;
-- the slice scan chains hold 1,642 flops, 3% over the plan's about 1,600;
+- the slice scan chains hold 1,647 flops on the run 19 placement, 3% over the plan's about
+  1,600 (`floorplan/phc_slice/scan_chain_length`);
 - cell counts are over the plan's estimates at both levels;
 - the four-state reset check catches only about a third of single removed resets
   ([checks/reset/README.md](checks/reset/README.md));
@@ -245,6 +260,7 @@ Every tool below is taken from the machine image; `.ci/run` checks that each is 
     make top-final         # phc_top to GDS (builds the slice first)
     make early             # signoff --early on both levels
     make floorplan-check   # floorplan and scan rules on both placed databases
+    make floorplan-check-fault  # the same check on the placed slice with scan_out[2] cut: must fail
     make scan-check        # scan shift simulation through every chain of both levels
     make reset-check       # four-state reset simulation on RTL and netlists
     make flat-timing port-skew hold-buffers slvt-share b0-fit channel-check
