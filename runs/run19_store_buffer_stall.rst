@@ -171,3 +171,46 @@ the sign-off command's clock arrival on placement estimates, their registers arr
 to 850.9 ps against the mean of 772.0 ps of all 7,472 (that measure reads the whole tree about
 190 ps later than the flow's own balance report; only the spread is compared here), and 16 of
 the 32 groups start more than 25 ps after the mean. The split is unchanged.
+
+The top on the routed slice, started
+------------------------------------
+
+At the end of the run the top was started from synthesis on the run 19 slice's routed views in
+the main build (``make top-route NUM_CORES=3``, commit 3ff89af's flow), to be taken up by the next
+session from its saved stages. After placement every cell on a port's net stood within 29.1 um of
+its pin (6,696 repair buffers after placement). After the tree the registers' mean arrival was
+585.9 ps (547.8 to 642.2 ps, placement estimates, slow corner), 4,812 hold buffers were put in,
+and the repair reported setup -175.4 ps at the output ``eng_rsp[40]`` (95 endpoints short before
+it, 2 after). The path, read from the tree database on placement estimates (-184.3 ps there):
+``eng_rsp[40]_reg`` at (211, 147) um reaches its pin on the north edge at (210, 325) um through
+``_42738_``, an inverter that global placement left at the die's southeast corner, (515.7, 1.5)
+um, about 370 um from every cell it connects to, and 15 repeaters on the way there and back. In
+the trial on the clock-tree views the same inverter stood beside the pin. After global placement
+150 cells stood more than 100 um from every cell or pin they connect to (101 in the trial; the
+measure reads a macro's origin, so cells on slice pins count too) and 13 after the placement's
+repair. The first global route of that build ended with no overflow (13.73% of the resources,
+1,348,811 um of wire) and was stopped in the repair after it.
+
+``top_after_global_place.tcl`` now moves every movable cell whose nearest connected pin lies
+more than 100 um away to the median of its nets' pins (nets of over 32 pins left out), before the
+port buffers move (commit 24d9783). The top was placed again from its floorplan with it on 12
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - without the move
+     - with it
+   * - cells moved after global placement
+     - none
+     - 72, the farthest 373.3 um from its nearest pin (``_42738_``)
+   * - setup as the repair reports it (its margin 30 ps)
+     - -175.4 ps at ``eng_rsp[40]``, 95 endpoints short before the repair
+     - +1.3 ps, 87 endpoints short before the repair
+   * - hold
+     - +19.1 ps, 4,812 hold buffers
+     - +19.5 ps, 4,439 hold buffers
+   * - registers' mean clock arrival (placement estimates, slow corner)
+     - 585.9 ps, 547.8 to 642.2 ps
+     - 583.3 ps, 549.7 to 642.9 ps

@@ -42,9 +42,11 @@ short to VSS), `sdc` (the reset pins had no -max input delay in func) and `level
 HEAD has fixes for several of these that no finished top build has run: the slices' rings
 closed to the top's routing, the west edge's pins facing the spine, the port buffers beside their
 pins (whose placement needed commit 87d9d43), the reset pins' -max input delay and the buffer at
-the clock port. In run 19 a trial of the top on the new slice's clock-tree views placed every
-cell of a port's net within 29.4 um of its pin and reached its first global route with no
-overflow. The top's routing took 5 h 12 min in run 17 and cannot run beside the slice's on this
+the clock port. In run 19 the top was placed on the new slice's routed views, with every cell of
+a port's net within 29.1 um of its pin, and a cell that global placement had left in a corner
+(setup -175.4 ps after the tree) is now moved back to its nets (commit 24d9783; +1.3 ps after the
+tree as the repair reports it). Its global routing was running when these figures were written.
+The top's detailed routing took 5 h 12 min in run 17 and cannot run beside the slice's on this
 machine.
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
@@ -132,7 +134,8 @@ What is open:
 - the top on the RTL of commit eafc600 (the store-buffer stall): not yet rebuilt on the run 19
   slice, so its sign-off, flat timing, port-register skew and the other own checks wait for it;
   every top figure in this README is run 17's, on the previous RTL. Its floorplan, placement and
-  tree were started on the run 19 slice's routed views at the end of run 19 and are not judged;
+  tree on the run 19 slice's routed views are built (run 19, at the flow of commit 24d9783) and
+  its global routing was running when these figures were written; nothing of it is signed off;
 - the top's `slack`: setup -12.9 ps in func at SS at one endpoint, `u_slice2/rsp_valid` to
   `eng_rsp[136]_reg/D` across the spine (run 17); flat timing across both levels reads -6.2 ps
   on the same path;
@@ -165,7 +168,7 @@ What is open:
   the flow on a few gcells over capacity, although a whole route of the same design ends with
   none; the routes after the timing repair and the power recovery now route the whole design
   again (`flow/scripts/grt_incremental.tcl`), which is a step of the project's own around the
-  stock stage;
+  stock stage (in run 19 both whole routes end with no overflow);
 - port-register skew and insertion across both levels (own check, flat, run 17): insertion up
   to 639.3 ps at the slow corner against 595 ps, skew 151.7 ps slow, 133.2 ps typical, 122.2 ps
   fast against 100 ps (the earliest and latest are both top registers, `eng_rsp[273]_reg` and
@@ -196,8 +199,8 @@ What is open:
 - the top's insertion delay: on run 17's tree (placement estimates, slow corner) the registers'
   clock arrival reaches a median of 617.3 ps and a maximum of 759.4 ps, of which 310.6 ps is the
   trunk to the spine and the rest seven buffer levels of the register tree. Three changes were
-  tried on run 17's placement: a buffer at the clock port gains 9 ps (median 608.2 ps; now in the
-  flow, not yet built), a trunk step of 60 um instead of 110 um loses 39 ps (each BUFx24 costs
+  tried on run 17's placement: a buffer at the clock port gains 9 ps (median 608.2 ps; in the flow,
+  and in the run 19 trial's tree, whose registers' mean is 580.6 ps after the balance), a trunk step of 60 um instead of 110 um loses 39 ps (each BUFx24 costs
   about 30 ps of its own; the 350 um from the southwest port to the hub cost about 240 ps), and
   on the slice the delay buffers that the tree builder puts in front of the branch that ends
   latest come out after the SRAM taps (the slice's latest register 378.9 to 357.3 ps on run 17's
