@@ -303,10 +303,10 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `19 <run19_store_buffer_stall.rst>`_
      - phc_slice rebuilt from synthesis on the store-buffer stall; phc_top tried to global routing on the slice's tree views
      - eafc600
-     - slice: bench, detailed routing (0 violations), repair in the routing session, flavor ECO, GDS, views; sign-off OPEN, 26 checks passed, electrical open; top: placement (port nets dont-touch), tree, first global route
-     - slice: +10.8 ps at SS (sign-off); top: -28.5 ps after the tree as the repair reports it
+     - slice: bench, detailed routing (0 violations), repair in the routing session, flavor ECO, GDS, views; sign-off OPEN, 26 checks passed, electrical open; top on the routed slice views: placement (port nets dont-touch, strays moved), tree, global routing (its hold repair running)
+     - slice: +10.8 ps at SS (sign-off); top: +1.3 ps after the tree and -0.8 ps after the setup repair at global routing, as the repair reports them
      - 0 (slice)
-     - slice: +4.1 ps at FF (sign-off); top: +19.8 ps after the tree
+     - slice: +4.1 ps at FF (sign-off); top: +19.5 ps after the tree
      - slice 0; top 0 at the first whole route
      - slice: 29,494, 7,223, 6,195, 735, 134, 44, 32, 29, then 0; after the repair 2,014 to 0 in 7 iterations
      - slice: 38,211 placed cells (sign-off)

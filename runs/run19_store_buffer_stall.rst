@@ -214,3 +214,10 @@ threads:
    * - registers' mean clock arrival (placement estimates, slow corner)
      - 585.9 ps, 547.8 to 642.2 ps
      - 583.3 ps, 549.7 to 642.9 ps
+
+Global routing of that placement: the first whole route ends with no overflow after 11 extra
+iterations (13.69% of the resources, 1,347,478 um of wire); repair_design put 942 buffers in 553
+nets, and the setup repair read -0.8 ps at ``disp_ready_reg/D`` (86 endpoints short before it,
+as it reports them with its 30 ps margin). The hold repair on 626 endpoints was running when
+this record was written, so the top's routing, sign-off and own checks on the new slice are
+still to come.

@@ -30,7 +30,7 @@ data pins over 150 ps at SS, worst 177.0 ps, 8 at TT and 4 at FF. That is the th
 the slice's slew to miss (the repair inside the routing session); run 15's 7 pins at 152.0 ps at
 FF, on the previous RTL, stay the best figure.
 
-The top has not been rebuilt on the new slice, so the top of record is run 17's, on the run 15
+The top has not been routed on the new slice, so the top of record is run 17's, on the run 15
 slice and the previous RTL, at the flow of commit 5dc81c9, judged at commit 21e0896: SIGNOFF FAIL
 with 14 checks passed. Setup -12.9 ps at SS at one endpoint (a slice output across the spine),
 hold +10.8 ps at FF, static IR drop 1.36% against 1.5%, drc clean, and `structure`, `equiv`,
@@ -45,9 +45,10 @@ pins (whose placement needed commit 87d9d43), the reset pins' -max input delay a
 the clock port. In run 19 the top was placed on the new slice's routed views, with every cell of
 a port's net within 29.1 um of its pin, and a cell that global placement had left in a corner
 (setup -175.4 ps after the tree) is now moved back to its nets (commit 24d9783; +1.3 ps after the
-tree as the repair reports it). Its global routing was running when these figures were written.
-The top's detailed routing took 5 h 12 min in run 17 and cannot run beside the slice's on this
-machine.
+tree as the repair reports it). Its global routing ends with no overflow and -0.8 ps of setup
+after the repair there; its hold repair was running when these figures were written. The top's
+detailed routing took 5 h 12 min in run 17 and cannot run beside the slice's on this machine.
+
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
 with its figure, and each figure below names its run in [runs/index.rst](runs/index.rst). Every
 figure through an SRAM rests on its typical-only view, so it is an estimate.
