@@ -250,12 +250,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(ORFS_TOP) SLICE_VIEWS=$(TOP_CTS_VIEWS) do-cts
 
+# The top's detailed routing stops after TOP_DRT_END_ITERATION iterations. On run 17 it read 8
+# violations after iteration 10, 6 from iteration 16 and 5 after all 64, which took 5 h 12 min on
+# 14 threads; iterations 17 to 64 took about 48 minutes for one violation. Any that are left are
+# still judged by sign-off's routing check.
+TOP_DRT_END_ITERATION = 16
+
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$@,$(TOP_RESULTS)/4_cts.odb flow/phc_top/config.mk flow/phc_top/backend.mk $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/top_fastroute.tcl $(FLOW_SCRIPTS)/top_clock_ndr.tcl $(FLOW_SCRIPTS)/top_after_global_route.tcl $(FLOW_SCRIPTS)/open_clock_pins.tcl,$(SETTINGS) $(call eco_stamp,phc_top))
+	$(call write_stamp,$@,$(TOP_RESULTS)/4_cts.odb flow/phc_top/config.mk flow/phc_top/backend.mk $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/top_fastroute.tcl $(FLOW_SCRIPTS)/top_clock_ndr.tcl $(FLOW_SCRIPTS)/top_after_global_route.tcl $(FLOW_SCRIPTS)/open_clock_pins.tcl,$(SETTINGS) $(call eco_stamp,phc_top) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(call keep_global_route,$(TOP_RESULTS),$(TOP_STAMPS)/route)
-	$(ORFS_TOP) SLICE_VIEWS=$(TOP_CTS_VIEWS) $(ECO_SETTINGS) $(call route_steps,$(TOP_RESULTS),$(TOP_STAMPS)/route)
+	$(ORFS_TOP) SLICE_VIEWS=$(TOP_CTS_VIEWS) $(ECO_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) $(call route_steps,$(TOP_RESULTS),$(TOP_STAMPS)/route)
 	cp $@ $(TOP_RESULTS)/5_route_drt.odb
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(SLICE_VIEWS)/phc_slice.lef FORCE
