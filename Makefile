@@ -127,7 +127,7 @@ signoff:
 TIMING_CHECK = checks/timing/check
 timing_cases = status=0; for args in $(1); do $(TIMING_CHECK) $$args || status=1; done; exit $$status
 
-.PHONY: flat-timing port-skew hold-buffers slvt-share b0-fit channel-check timing-checks-fault
+.PHONY: flat-timing port-skew hold-buffers slvt-share hold-buffers-b0 slvt-share-b0 b0-fit channel-check timing-checks-fault
 
 flat-timing:
 	$(call timing_cases,"flat_timing corner=slow" "flat_timing corner=fast")
@@ -140,6 +140,13 @@ hold-buffers:
 
 slvt-share:
 	$(call timing_cases,"slvt_share level=phc_slice" "slvt_share level=phc_top")
+
+# The B0 revision of each level, against the same targets.
+hold-buffers-b0:
+	$(call timing_cases,"hold_buffers level=phc_slice variant=b0" "hold_buffers level=phc_top variant=b0")
+
+slvt-share-b0:
+	$(call timing_cases,"slvt_share level=phc_slice variant=b0" "slvt_share level=phc_top variant=b0")
 
 b0-fit:
 	$(call timing_cases,"b0_fit level=phc_slice" "b0_fit level=phc_top")

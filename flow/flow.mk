@@ -306,3 +306,79 @@ floorplan-check-fault: $(SLICE_PLACED_ODB)
 
 flow-clean:
 	rm -rf $(SLICE_WORK) $(TOP_WORK)
+
+# B0 REVISION
+# B0 takes the revised hold margin and data transition limit (phc_slice_b0.sdc, phc_top_b0.sdc)
+# by an ECO on each level's routed A0 database: b0_eco.tcl on a copy of A0's 6_final.odb in the
+# flow variant b0, then the flow's fill, report and GDS steps. The A0 scripts and databases are
+# left as they are. Slew in ps and margins in percent and ps.
+B0_SETTINGS = B0_SLEW_LIMIT=120 B0_SLEW_MARGIN=10 B0_SLEW_BUFFER=BUFx4_ASAP7_75t_L \
+  B0_HOLD_MARGIN=5 B0_BUFFER_PERCENT=1 B0_CHANGE_PERCENT=2 B0_ROUNDS=2
+# The flavor ECO then takes setup and the last slews, against the B0 limit less the A0 margin.
+B0_VT_ECO_SETTINGS = VT_ECO_SLEW_LIMIT=110 VT_ECO_SETUP_MARGIN=10
+B0_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,b0_eco.tcl eco_extract.tcl) $(FINAL_INPUTS)
+SLICE_B0_RESULTS = $(SLICE_WORK)/results/asap7/phc_slice/b0
+SLICE_B0_ODB = $(SLICE_B0_RESULTS)/6_final.odb
+
+.PHONY: slice-b0
+slice-b0: $(SLICE_B0_ODB)
+
+$(SLICE_STAMPS)/b0: $(SLICE_FINAL_ODB) FORCE
+	$(call write_stamp,$@,$(SLICE_FINAL_ODB) flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc flow/phc_slice/phc_slice_b0.sdc $(B0_INPUTS),$(SETTINGS) $(B0_SETTINGS) $(B0_VT_ECO_SETTINGS))
+
+$(SLICE_B0_ODB): $(SLICE_STAMPS)/b0
+	rm -rf $(SLICE_B0_RESULTS)
+	mkdir -p $(SLICE_B0_RESULTS)
+	cp $(SLICE_FINAL_ODB) $(SLICE_B0_RESULTS)/5_4_a0.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_B0_RESULTS)/5_4_a0.sdc
+	cat flow/phc_slice/phc_slice.sdc flow/phc_slice/phc_slice_b0.sdc > $(SLICE_B0_RESULTS)/b0.sdc
+	$(ORFS_SLICE) FLOW_VARIANT=b0 $(B0_SETTINGS) B0_SDC=$(PHC_ROOT)/flow/phc_slice/phc_slice_b0.sdc \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/b0_eco.tcl RUN_LOG_NAME_STEM=5_4_b0 run
+	$(ORFS_SLICE) FLOW_VARIANT=b0 $(B0_VT_ECO_SETTINGS) PHC_SDC=$(SLICE_B0_RESULTS)/b0.sdc \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
+	$(ORFS_SLICE) FLOW_VARIANT=b0 RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_eco_apply run
+	$(ORFS_SLICE) FLOW_VARIANT=b0 do-finish
+	$(ORFS_SLICE) FLOW_VARIANT=b0 do-gds
+
+# The B0 slice's views, one session a corner as for A0, for the B0 top.
+SLICE_B0_VIEWS = $(SLICE_WORK)/views_b0
+
+$(SLICE_STAMPS)/b0_views: $(SLICE_B0_ODB) FORCE
+	$(call write_stamp,$@,$(SLICE_B0_ODB) $(SLICE_B0_RESULTS)/6_final.gds flow/phc_slice/config.mk flow/phc_slice/backend.mk flow/phc_slice/phc_slice.sdc $(FLOW_SCRIPTS)/write_views.tcl,$(SETTINGS))
+
+$(SLICE_B0_VIEWS)/phc_slice.lef: $(SLICE_STAMPS)/b0_views
+	rm -rf $(SLICE_B0_VIEWS)
+	mkdir -p $(SLICE_B0_VIEWS)
+	for corner in slow typical fast; do \
+	  $(ORFS_SLICE) FLOW_VARIANT=b0 VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_B0_VIEWS) \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(SLICE_B0_RESULTS)/6_final.gds $(SLICE_B0_VIEWS)/phc_slice.gds
+
+# The B0 top on A0's routed top, timed and merged with the B0 slice's views.
+TOP_B0_RESULTS = $(TOP_WORK)/results/asap7/phc_top/b0
+TOP_B0_ODB = $(TOP_B0_RESULTS)/6_final.odb
+
+.PHONY: slice-b0-views top-b0 b0
+slice-b0-views: $(SLICE_B0_VIEWS)/phc_slice.lef
+top-b0: $(TOP_B0_ODB)
+b0: slice-b0 slice-b0-views top-b0
+
+$(TOP_STAMPS)/b0: $(TOP_FINAL_ODB) $(SLICE_B0_VIEWS)/phc_slice.lef FORCE
+	$(call write_stamp,$@,$(TOP_FINAL_ODB) $(wildcard $(SLICE_B0_VIEWS)/*) flow/phc_top/config.mk flow/phc_top/backend.mk flow/phc_top/phc_top.sdc flow/phc_top/phc_top_b0.sdc $(B0_INPUTS),$(SETTINGS) $(B0_SETTINGS) $(B0_VT_ECO_SETTINGS))
+
+$(TOP_B0_ODB): $(TOP_STAMPS)/b0
+	rm -rf $(TOP_B0_RESULTS)
+	mkdir -p $(TOP_B0_RESULTS)
+	cp $(TOP_FINAL_ODB) $(TOP_B0_RESULTS)/5_4_a0.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_B0_RESULTS)/5_4_a0.sdc
+	cat flow/phc_top/phc_top.sdc flow/phc_top/phc_top_b0.sdc > $(TOP_B0_RESULTS)/b0.sdc
+	$(ORFS_TOP) FLOW_VARIANT=b0 SLICE_VIEWS=$(SLICE_B0_VIEWS) $(B0_SETTINGS) \
+	  B0_SDC=$(PHC_ROOT)/flow/phc_top/phc_top_b0.sdc RUN_SCRIPT=$(FLOW_SCRIPTS)/b0_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_b0 run
+	$(ORFS_TOP) FLOW_VARIANT=b0 SLICE_VIEWS=$(SLICE_B0_VIEWS) $(B0_VT_ECO_SETTINGS) \
+	  PHC_SDC=$(TOP_B0_RESULTS)/b0.sdc RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco run
+	$(ORFS_TOP) FLOW_VARIANT=b0 SLICE_VIEWS=$(SLICE_B0_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_6_vt_eco_apply run
+	$(ORFS_TOP) FLOW_VARIANT=b0 SLICE_VIEWS=$(SLICE_B0_VIEWS) do-finish
+	$(ORFS_TOP) FLOW_VARIANT=b0 SLICE_VIEWS=$(SLICE_B0_VIEWS) do-gds

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs the sign-off command on each and then the project's own checks.
+# Builds both levels to GDS, A0 and B0, runs the sign-off command on each and then the project's own checks.
 # A sign-off run that ends OPEN (every failure on the pending list) counts as run; FAIL or ERROR
 # fails this script. An own check that fails counts as open only where every rule that failed has
 # a row in signoff/pending keyed CHECK:CORNER_OR_LEVEL:RULE (for example
@@ -74,6 +74,12 @@ signoff_level phc_slice
 make --no-print-directory top-final || { echo "run_signoff: the top did not build"; exit 1; }
 signoff_level phc_top
 
+# B0 REVISION
+make --no-print-directory slice-b0 || { echo "run_signoff: the B0 slice did not build"; exit 1; }
+signoff_level phc_slice_b0
+make --no-print-directory top-b0 || { echo "run_signoff: the B0 top did not build"; exit 1; }
+signoff_level phc_top_b0
+
 # OWN CHECKS
 own_check scan_shift_simulation make --no-print-directory scan-check
 own_check four_state_reset make --no-print-directory reset-check
@@ -81,6 +87,8 @@ own_check flat_timing make --no-print-directory flat-timing
 own_check port_register_skew make --no-print-directory port-skew
 own_check hold_buffer_area make --no-print-directory hold-buffers
 own_check slvt_share make --no-print-directory slvt-share
+own_check b0_hold_buffer_area make --no-print-directory hold-buffers-b0
+own_check b0_slvt_share make --no-print-directory slvt-share-b0
 own_check b0_fit make --no-print-directory b0-fit
 own_check floorplan_figures make --no-print-directory floorplan-check FLOORPLAN_CHECK_LEVELS="phc_slice phc_top"
 own_check channel_width make --no-print-directory channel-check
