@@ -37,8 +37,9 @@ routed databases. Each level and revision is handed off with these views:
 
 For A0 the Makefile builds from a clean checkout the routed GDS of both
 levels, and the slice's LEF, a Liberty view at each of the slow, typical and
-fast corners, and GDS (``make slice-views``, ``make top-final``). B0 has no
-views. The project keeps no generated view in the repository. Every timing
+fast corners, and GDS (``make slice-views``, ``make top-final``). For B0 it
+builds the same from A0's routed databases (``make slice-b0``, ``make
+slice-b0-views``, ``make top-b0``). The project keeps no generated view in the repository. Every timing
 figure that rests on the typical-only SRAM views is an estimate. The block is
 not signed off.
 

@@ -977,6 +977,33 @@ database of each level that adds or moves at most 2% of the standard-cell
 instances. The clock tree, macros, pins and outline stay frozen, the netlist
 stays equivalent to A0, and setup WNS must not go negative.
 
+The script (``flow/scripts/b0_eco.tcl``, ``make slice-b0`` and ``make
+top-b0``) runs on a copy of A0's final database in the flow variant ``b0``
+and reads the A0 constraints with ``phc_slice_b0.sdc`` or ``phc_top_b0.sdc``
+on top. It works in rounds, each on parasitics extracted from the routed
+database:
+
+- Every data net with loads over 108 ps (the 120 ps limit less 10%) gets a
+  BUFx4 for those loads, halfway between its driver and their centre. These
+  slews come from long wires rather than weak drivers, so sizing the driver
+  does not mend them.
+- Hold is repaired to a margin of 5 ps over the 10 ps uncertainty.
+- Only the new cells are placed. Every other cell is locked in place.
+- The nets whose pins changed or whose cells moved lose their wires and are
+  routed again. The clock nets' non-default rules are taken off first, since
+  detailed routing in a new session checks their wider spacing against pins
+  that the first routing had accepted. The clock wires stay as routed.
+- The count of added and moved cells is checked against 2% of A0's standard
+  cells, and the script stops if it is over.
+
+Two rounds are run. The flavor ECO of A0 (``vt_eco.tcl``) then swaps cells on
+paths short of setup to a faster threshold voltage in place, which needs no
+new wires, and the flow's fill, report and GDS steps follow. Each level's
+B0 has its own sign-off configuration (``signoff/phc_slice_b0.toml``,
+``signoff/phc_top_b0.toml``), whose limits are A0's with the B0 hold
+uncertainty and transition limit, and whose ``[frozen]`` table compares the
+result with A0's database.
+
 Verification
 ------------
 

@@ -16,6 +16,24 @@ phc_slice,setup_slack_ns,0.010806
 phc_slice,synth_cells,31522
 phc_slice,timed_endpoints,42732
 phc_slice,wire_length_um,314744
+phc_slice_b0,b0_changed_pct,0.905498
+phc_slice_b0,bench_pb_read_cycles_per_line,2
+phc_slice_b0,bench_pb_read_cycles_per_line_stalled,3.047
+phc_slice_b0,bench_pb_write_cycles_per_line,2
+phc_slice_b0,bench_pb_write_cycles_per_line_stalled,2
+phc_slice_b0,bench_slice_access_rate,1
+phc_slice_b0,cell_area_um2,5446.01
+phc_slice_b0,core_area_um2,19568.5
+phc_slice_b0,die_area_um2,20234.2
+phc_slice_b0,excepted_endpoints,0
+phc_slice_b0,exceptions,1
+phc_slice_b0,hold_slack_ns,0.004974
+phc_slice_b0,period_ns,1.176
+phc_slice_b0,power_mw,44.7876
+phc_slice_b0,setup_slack_ns,0.041557
+phc_slice_b0,synth_cells,31522
+phc_slice_b0,timed_endpoints,42732
+phc_slice_b0,wire_length_um,312869
 phc_top,bench_pb_read_cycles_per_line,2
 phc_top,bench_pb_read_cycles_per_line_stalled,3.352
 phc_top,bench_pb_write_cycles_per_line,2

@@ -8,7 +8,8 @@ patience = 2
 variant = "b0"
 
 [files]
-synth = "build/phc_slice/results/asap7/phc_slice/$variant/1_synth.v"
+# B0 keeps the netlist of A0, so equivalence is judged against A0's synthesis.
+synth = "build/phc_slice/results/asap7/phc_slice/base/1_synth.v"
 odb = "build/phc_slice/results/asap7/phc_slice/$variant/6_final.odb"
 gds = "build/phc_slice/results/asap7/phc_slice/$variant/6_final.gds"
 

@@ -10,7 +10,8 @@ variant = "b0"
 slice_views = "build/phc_slice/views_b0"
 
 [files]
-synth = "build/phc_top/results/asap7/phc_top/$variant/1_synth.v"
+# B0 keeps the netlist of A0, so equivalence is judged against A0's synthesis.
+synth = "build/phc_top/results/asap7/phc_top/base/1_synth.v"
 odb = "build/phc_top/results/asap7/phc_top/$variant/6_final.odb"
 gds = "build/phc_top/results/asap7/phc_top/$variant/6_final.gds"
 
