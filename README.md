@@ -30,6 +30,11 @@ data pins over 150 ps at SS, worst 177.0 ps, 8 at TT and 4 at FF. That is the th
 the slice's slew to miss (the repair inside the routing session); run 15's 7 pins at 152.0 ps at
 FF, on the previous RTL, stay the best figure.
 
+The slice's B0 revision, the ECO of `flow/scripts/b0_eco.tcl` on the run 19 slice's routed
+database, ends SIGNOFF PASS (run 20, 29 checks passed): data slew at most 111.9 ps against
+120 ps, hold +5.0 ps at FF with 10 ps of uncertainty, setup +41.6 ps at SS, 346 cells added and
+none moved (0.91% against 2%), with the clock tree, pins, outline and logic unchanged from A0.
+
 The top has not been routed on the new slice, so the top of record is run 17's, on the run 15
 slice and the previous RTL, at the flow of commit 5dc81c9, judged at commit 21e0896: SIGNOFF FAIL
 with 14 checks passed. Setup -12.9 ps at SS at one endpoint (a slice output across the spine),
@@ -46,7 +51,8 @@ the clock port. In run 19 the top was placed on the new slice's routed views, wi
 a port's net within 29.1 um of its pin, and a cell that global placement had left in a corner
 (setup -175.4 ps after the tree) is now moved back to its nets (commit 24d9783; +1.3 ps after the
 tree as the repair reports it). Its global routing ends with no overflow and -0.8 ps of setup
-after the repair there; its hold repair was running when these figures were written. The top's
+after the repair there (run 20); its detailed routing was running when these figures were
+written. The top's
 detailed routing took 5 h 12 min in run 17 and cannot run beside the slice's on this machine.
 
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
@@ -90,7 +96,7 @@ and every figure measured flat across both levels, are run 17's, whose top is bu
 | `slice_access_rate` 1.0, `pb_read_cycles_per_line` and `pb_write_cycles_per_line` at most 2.0 | 1.000 (the lowest of six hit-phase windows, stores along the lines, to random words and to one row of each engine), 2.000, 2.000 (first seven eighths of the lines; 2.000 over the whole phase) | 19 |
 | bench, coverage (90%), mutants | slice sign-off: bench, coverage (lines 100%, branches 99.6% of the slice), mutants and gatesim (24 of 24) pass (run 19); top sign-off: bench, coverage (lines 97.7%, branches 97.4%), mutants and gatesim (25 of 25, the final netlist's runs among them) pass (run 17) | 19, 17 |
 | scan chains at most about 1,600 flops | slice chains 1,647 on the run 19 placement (1,642 before; open, the rule `scan_chain_length` of the floorplan check, while its rule `scan_chains` passes); scan shift simulation passes through every chain of the routed slice (runs 10, 15 and 19) and through all 24 chains of the routed top (run 17; 23 of 24 in run 11, whose chain 16 held a register without a clock) | 19, 17 |
-| B0 fit forecast: hold endpoints under 10 ps and nets over 120 ps against 2% of instances | slice: 129 hold and 55 transition cells against 764 at the slow corner (passes, run 19); top: 0 hold and 836 transition cells against 1,111 (passes, run 17; 933 against 1,107 in run 11) | 19, 17 |
+| B0: hold uncertainty 10 ps, data transition 120 ps, at most 2% of cells added or moved, clock tree, macros, pins and outline frozen, netlist equivalent to A0, setup WNS not negative | slice: SIGNOFF PASS (`phc_slice_b0`): data slew at most 111.9 ps at SS, hold +5.0 ps at FF, setup +41.6 ps at SS, 346 cells added and none moved (0.91%), frozen items unchanged, equivalence with A0 proved; before the ECO on the same constraints 126 pins over 120 ps, hold -1.1 ps, setup +10.8 ps (run 20). Top: not yet built (it starts from the routed A0 top); forecast 0 hold and 836 transition cells against 1,111 (run 17) | 20, 17 |
 
 What is closed:
 - the specification, the design review table (R1 to R14, N1 to N6) and the Murphi model check;
@@ -112,6 +118,10 @@ What is closed:
   static drop) passes, and those checks failed only on their pending rows from run 11, which had
   nothing left to hold and are removed; hold passes in every mode and corner (+10.8 ps at FF);
   antenna is not applicable;
+- the B0 slice (run 20): `signoff run signoff/phc_slice_b0.toml` ends SIGNOFF PASS with 29
+  checks passed, among them frozen, equiv, electrical at 120 ps, slack with 10 ps of hold
+  uncertainty and the 2% goal; its hold buffers (6.62%) and SLVT share (0.64%) pass. It is
+  the ECO of `flow/scripts/b0_eco.tcl` on the run 19 slice's routed A0 database;
 - the project's own checks, each seen to fail on a bad input: scan shift simulation
   (`checks/scan`), four-state reset simulation (`checks/reset`), flat timing, port-register skew,
   hold-buffer area, SLVT share, B0 fit and channel width (`checks/timing`), and the flow's stop on
@@ -177,8 +187,9 @@ What is open:
   slow corner (39 typical and fast); run 11 read 664.0 ps, 137.3 ps and 49;
 - `levels` at the top stays open while the slice's run is not PASS (run 19 ends OPEN on
   `electrical`);
-- the B0 revision of both levels is not started: its ECO scripts, its sign-off configuration
-  with the `[frozen]` table and its targets, and its views;
+- the B0 top: its script, constraints and sign-off configuration are in place (`make top-b0`,
+  `signoff/phc_top_b0.toml`), but it starts from the routed A0 top, which is not yet final on the
+  run 19 slice, so it has not been run;
 - the slice's `electrical`: 13 data pins over 150 ps at SS in every mode, worst 177.0 ps at
   `u_store_buffer.data_q[2][111]_reg/D`, 8 at TT and 4 at FF (run 19); the best figure is run
   15's, on the previous RTL, 7 pins at 152.0 ps at FF. Three attempts have missed: the flavor ECO,
@@ -219,10 +230,13 @@ What is open:
 - the repair on the routed design runs in the detailed-routing session of the levels in
   `ECO_LEVELS` (the slice by default; `flow/scripts/eco_route.tcl`), on parasitics extracted in
   sessions of their own (`flow/scripts/eco_extract.tcl`), and stops on violations or unrouted
-  nets left. A detailed routing started in a new session on a routed database reads spacing
+  nets left. A detailed routing started in a new session on a routed database read spacing
   violations that the routing session did not (4 on a clean routed copy of the flow's example
   design, 13,764 on M1 on the run 15 slice), which is why the earlier separate stage
-  (`eco.tcl`, removed) took up every net (runs 05, 06 and 17). In the run 19 slice its second
+  (`eco.tcl`, removed) took up every net (runs 05, 06 and 17). The cause is the clock nets'
+  non-default spacing, checked anew against pins in a new session: with the rules taken off, the
+  run 19 slice reads 0 violations after one iteration (run 20), and the B0 script routes that way.
+  The A0 repair was not moved out of the routing session. In the run 19 slice its second
   routing took up the 148 touched nets and 177 others and ended with no violation in 7
   iterations; not yet run at the top;
 - global routing of the top sees the slices through a copy of their abstract without the M6
@@ -262,6 +276,7 @@ Every tool below is taken from the machine image; `.ci/run` checks that each is 
     make mutants           # signoff: mutants
     make slice-views       # phc_slice to GDS and its routed views (LEF, Liberty a corner, GDS)
     make top-final         # phc_top to GDS (builds the slice first)
+    make slice-b0 slice-b0-views top-b0   # B0: the ECO on each level's routed A0 database
     make early             # signoff --early on both levels
     make floorplan-check   # floorplan and scan rules on both placed databases
     make floorplan-check-fault  # the same check on the placed slice with scan_out[2] cut: must fail
@@ -286,7 +301,7 @@ every result and is never committed.
 | `model/` | the transaction-level reference model, the two Murphi models, own SRAM models |
 | `flow/` | synthesis, SDC by mode, floorplan, pins, macros, power grid, scan, placement, clock tree, routing and view scripts of both levels |
 | `checks/` | the project's own checks: scan shift, four-state reset, timing and area targets |
-| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of each level and revision (A0, B0), the locked limits, the B0 limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
 | `doc/` | specification, interfaces, design review table, model check, integration notes |
 | `runs/` | the run table, run records, report excerpts, the sign-off figures and layout pictures |
