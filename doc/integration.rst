@@ -201,7 +201,8 @@ and are not fixed for chip integration yet.
 Not yet delivered
 -----------------
 
-- The B0 revision of both levels and all of its views.
+- The B0 top. The B0 slice is signed off (run 20) and its views are built by
+  ``make slice-b0-views``; its LEF is the same as A0's.
 - A signed-off A0 of either level. Both levels are routed, and their last
   sign-off runs end OPEN on the slice (run 19) and FAIL on the top (run 17,
   on the previous RTL).
