@@ -315,11 +315,11 @@ command's own figures of the latest slice run are in ``signoff.csv``.
    * - `20 <run20_b0_slice_and_top_routing.rst>`_
      - phc_slice B0 by ECO on the routed run 19 slice; phc_top routed on the run 19 slice
      - d12fdf4, dc6626b
-     - slice B0: two rounds of slew buffers and hold repair with the touched nets routed in a new session, flavor ECO, GDS; sign-off PASS (29 checks); top: global routing with its repair, detailed routing started
+     - slice B0: two rounds of slew buffers and hold repair with the touched nets routed in a new session, flavor ECO, GDS; sign-off PASS (29 checks); top: global routing with its repair, detailed routing to its twelfth iteration (not finished)
      - slice B0: +41.6 ps at SS (sign-off); top: -0.8 ps after the setup repair at global routing, as the repair reports it
      - 0 (slice B0)
      - slice B0: +5.0 ps at FF with 10 ps of uncertainty (sign-off); top: +20.0 ps at global routing
      - slice B0: 0; top 0
-     - slice B0: 2,628 then 0 in round 1, 146 then 0 in round 2; top: 48,585 after the first iteration
+     - slice B0: 2,628 then 0 in round 1, 146 then 0 in round 2; top: 48,585, 9,993, 7,798, 1,231, 345, 138, 73, 64, 62, 62, 61, then 29 at 90% of iteration 12 when the session ended
      - slice B0: 38,557 placed cells (sign-off)
      - slice B0: 5,446.0 um2 (sign-off)

@@ -151,7 +151,35 @@ Global routing at commit dc6626b (``make top-route NUM_CORES=14``), on run 19's 
    * - open clock pins
      - none
 
-Detailed routing stops after 16 iterations (``TOP_DRT_END_ITERATION``, commit dc6626b). Its
-first iteration read 48,585 violations (45,349 in run 17), on 14 threads with the B0 slice's
-runs beside it. Its later iterations, the final stage, sign-off and the top's own checks were
-still to come when this was written.
+Detailed routing stops after 16 iterations (``TOP_DRT_END_ITERATION``, commit dc6626b), on 14
+threads, with the B0 slice's runs beside it for its first two hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations
+     - time
+   * - 1 to 4
+     - 48,585; 9,993; 7,798; 1,231
+     - about 3 h 20 min
+   * - 5 to 11
+     - 345; 138; 73; 64; 62; 62; 61
+     - about 45 minutes
+   * - 12 (stubborn tiles)
+     - 29 at 90%, after 45 minutes, 40 GB
+     - not finished
+
+The report after iteration 10 (``5_route_drc.rpt-10.rpt``) places the 61 violations:
+
+- 33 are wires of repair buffers' nets against an obstruction at x = 183.8 to 184.03 um (M2 to
+  M6) and 193.45 to 193.52 um, the slices' edges on either side of the west channel. The rings
+  closed since commit 86684d8 moved the run 17 shorts from the slices' own edge into the closed
+  ring's edge, but did not remove them.
+- 28 are M2 spacing violations between clock nets (leaf nets with their double-spacing rule and
+  the split nets) and neighbouring flops or VSS, in the spine and the engine strips.
+
+The session ended before detailed routing finished, so the top has no final database, sign-off
+or own checks on the run 19 slice. Its sign-off figures remain run 17's. What limits the route is
+now known: the repair buffers that global routing's repair puts in the west channel, and the
+leaf clock nets' double spacing on M2 beside flop pins.

@@ -51,8 +51,11 @@ the clock port. In run 19 the top was placed on the new slice's routed views, wi
 a port's net within 29.1 um of its pin, and a cell that global placement had left in a corner
 (setup -175.4 ps after the tree) is now moved back to its nets (commit 24d9783; +1.3 ps after the
 tree as the repair reports it). Its global routing ends with no overflow and -0.8 ps of setup
-after the repair there (run 20); its detailed routing was running when these figures were
-written. The top's
+after the repair there (run 20). Its detailed routing reached 61 violations after 11 iterations
+and 29 late in the twelfth, when the session ended it: 33 are repair buffers' wires against the
+slices' obstructions on either side of the west channel, 28 M2 spacings of the clock leaves'
+double-spacing rule beside flop pins. So the top on the run 19 slice has no final database and
+no sign-off yet. The top's
 detailed routing took 5 h 12 min in run 17 and cannot run beside the slice's on this machine.
 
 The design is **not signed off**. Every open item stands in [signoff/pending](signoff/pending)
@@ -142,11 +145,12 @@ What is closed:
   pending list holds for the length (`scan_chain_length`).
 
 What is open:
-- the top on the RTL of commit eafc600 (the store-buffer stall): not yet rebuilt on the run 19
-  slice, so its sign-off, flat timing, port-register skew and the other own checks wait for it;
-  every top figure in this README is run 17's, on the previous RTL. Its floorplan, placement and
-  tree on the run 19 slice's routed views are built (run 19, at the flow of commit 24d9783) and
-  its global routing was running when these figures were written; nothing of it is signed off;
+- the top on the RTL of commit eafc600 (the store-buffer stall): its floorplan, placement and
+  tree on the run 19 slice's routed views are built (run 19, flow of commit 24d9783), and its
+  global routing ends with no overflow (run 20), but its detailed routing did not finish in the
+  session (61 violations after 11 iterations, 29 late in the twelfth, run 20). So its sign-off,
+  flat timing, port-register skew and the other own checks wait for it, and every top figure in
+  this README is run 17's, on the previous RTL. Nothing of it is signed off;
 - the top's `slack`: setup -12.9 ps in func at SS at one endpoint, `u_slice2/rsp_valid` to
   `eng_rsp[136]_reg/D` across the spine (run 17); flat timing across both levels reads -6.2 ps
   on the same path;
@@ -163,8 +167,9 @@ What is open:
   (run 17);
 - the top's `routing` and `lvs`: 5 violations left by detailed routing at the west edges of
   slices 1 and 3, in the 1.1 um ring between a slice's outline and its abstract's obstruction
-  (one an M6 short to VSS); the rings are closed to the top's routing since commit 86684d8, and
-  global routing with them ends with no overflow; not yet detail-routed;
+  (one an M6 short to VSS, run 17). With the rings closed (commit 86684d8) the run 20 route still
+  had 33 violations of repair buffers' wires against the obstructions on either side of the west
+  channel, and 28 M2 spacings of the leaf clock nets' double-spacing rule beside flop pins;
 - the top's `sdc`: the reset pins had only -min input delays in func; the SDC gives them a -max
   since commit 86684d8, not yet built;
 - the top's output ports: on run 17 their drivers stood up to 123 um from their pins, since
